@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases
+through it. Each row gives the failing case that was found, its severity, the change that the
+specification makes, and the testbench run or flow report that covers it. Testbench runs are named by
+their plusargs (``test=NAME``). Rows R13 and R14 come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - End-of-sample beats for three slots arrive in consecutive cycles with the egress empty. Drain 1
+       waits in the tile drain registers while drain 0 shifts out, and drain 2 overwrites it.
+     - high
+     - Two drain credits, taken at issue and returned only when the drain has left the egress chain.
+     - ``test=drains``: four end-of-sample beats in consecutive cycles with ``gout_ready`` low for 50
+       cycles.
+   * - R2
+     - A sample's first delta misses its mask line in the same cycle as a mask write to that sample.
+       The fill reads the old word and the line keeps it for the whole sample.
+     - high
+     - The fill retags the line when it starts, a write updates a line tagged with its sample (a fill in
+       progress included), and waiting writes are merged over the fill data. The interface states
+       which mask words a delta sees.
+     - ``test=maskrace``: a mask write and its sample's first delta at offsets of -2 to +2 cycles.
+   * - R3
+     - A slot was held for three cycles after each issue, a spacing of four, which caps the rate at
+       0.75 with three busy slots.
+     - medium
+     - A slot issued in cycle *t* is held in *t* + 1 and *t* + 2 only. The rate is measured.
+     - ``test=spacing`` (same-slot survivors three cycles apart, bit-exact) and the figure
+       ``survivors_per_cycle`` of ``test=workload``.
+   * - R4
+     - A product below the FP32 range flushed on entry to the adder, or one above it overflowed, gives
+       the wrong sum (about a quarter of random products lie outside the FP32 range).
+     - medium
+     - The exact product (16-bit significand, wide exponent) enters the adder. Only the sum is flushed
+       or overflows.
+     - ``test=fpcorner`` and the model's arithmetic cross-check on random full-range operands.
+   * - R5
+     - At ``LANES`` = 9 a tile's neurons span three banks and its drain is wider than a beat. At
+       ``LANES`` = 4 a beat carried one tile's 64 bits.
+     - medium
+     - Rows, feed slices and drains are defined in input-neuron order for any ``LANES``.
+     - RTL elaboration at ``LANES`` = 4, 8 and 9.
+   * - R6
+     - A beat opens a sample with two surviving deltas of one slot. The old miss cost three cycles and
+       the second survivor reached its accumulator at edge 19 or 20.
+     - medium
+     - A miss decides from the bank outputs, one cycle. Latencies are 12 on a hit, 13 after a miss and
+       16 for that second survivor.
+     - ``test=latency``.
+   * - R7
+     - A full-rate mask stream with fills first leaves a backlog that never drains, and a later fill
+       waits for the whole stream.
+     - medium
+     - Fills go first, every bank that no fill uses retires one waiting write a cycle, and
+       ``mask_ready`` falls only when the write buffer is full.
+     - ``test=workload`` (mask stream at full rate during delta traffic).
+   * - R8
+     - A beat carries two samples of one slot. Each wavelet's fill evicts the other's line and the beat
+       never leaves the mask stage.
+     - medium
+     - Each wavelet is decided from its own line or its own fill, so a beat needs at most two fills.
+     - ``test=misuse``.
+   * - R9
+     - ``rst_n`` arrives 450 ps into the cycle, too late to lower a ready in the same cycle or to reach
+       the tiles.
+     - medium
+     - ``rst_n`` is registered at its pin, once more for each tile column and inside each tile. The
+       interface gives the reset's timing and minimum length.
+     - ``test=reset`` and placed timing of the reset paths.
+   * - R10
+     - ``gout_ready`` arrives at 400 ps and would have to stop a 1,024-flop egress chain across the die.
+     - medium
+     - ``gout_ready`` is registered at its pin and the gout register has a two-entry skid buffer.
+     - ``test=random`` (``gout_ready`` toggled at random) and placed timing of the gout paths.
+   * - R11
+     - The path from the clk pin to a south tile's clock pin is over 300 um, and repeated M4 to M6
+       wire at SS puts the insertion at 636 to 676 ps against the cap of 640 ps.
+     - medium
+     - An M7 trunk with a double width and spacing rule and low-Vt buffers kept out of the leakage ECO.
+     - The project's clock report at both levels (not built yet).
+   * - R12
+     - The top's own cells fill about 14% of its free area against the 63% starting figure, and tiles
+       sized from the plain netlist reach 73% after scan insertion.
+     - medium
+     - Tiles are sized at 70% from the scan-mapped netlist and the top's cells are placed at 63% in
+       their regions. Both figures are reported.
+     - The project's floorplan check and the README table.
+   * - R13
+     - A MASK_PTR write waits at the ingress while mask beats keep arriving on their own port, so the
+       pointer changes at no defined point in the stream.
+     - medium
+     - ``mask_ready`` is low from three cycles after the write is accepted until the pointer is loaded.
+       Beats before that use the old pointer and later ones the new.
+     - ``test=config``.
+   * - R14
+     - A sum just below 2^-126 that rounds to 2^-126, and the sign of a flushed zero, were not
+       specified, so RTL and model could differ at that boundary.
+     - medium
+     - The flush test is made on the rounded sum, and a flushed result is +0.
+     - ``test=fpcorner``.

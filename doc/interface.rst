@@ -1,0 +1,189 @@
+Runner-BDC interface
+====================
+
+Runner-BDC exchanges data with three neighbours, all on the core clock ``clk``: the core's fabric router
+(gradient in and gradient out, on the west edge), and the forward-pass core across the core (mask write,
+on the north edge). Every port is synchronous to ``clk``, so the block has no clock-domain crossing. This
+document gives what can be seen at the ports and the registers, in enough detail to verify the block
+from. Cycle numbers count rising edges of ``clk``.
+
+Ports
+-----
+
+==============  =====  ===========  =========================================================
+Port            Dir    Width        Use
+==============  =====  ===========  =========================================================
+clk             in     1            core clock, 892.8 ps (func), 5 ns (shift)
+rst_n           in     1            synchronous reset, active low
+gin_valid       in     1            gradient-in beat present
+gin_data        in     66           gradient-in beat
+gin_ready       out    1            gradient-in beat accepted when high
+gout_valid      out    1            gradient-out beat present
+gout_data       out    128          gradient-out beat, eight BF16 sums
+gout_ready      in     1            router takes the gradient-out beat
+mask_valid      in     1            mask word present
+mask_data       in     64           mask word
+mask_ready      out    1            mask word accepted when high
+scan_en         in     1            scan shift enable
+scan_in         in     96           one bit for each scan chain
+scan_out        out    96           one bit for each scan chain
+==============  =====  ===========  =========================================================
+
+A transfer takes place in a cycle in which valid and ready are both high. Every functional input is
+registered next to its pin and every functional output leaves from a register next to its pin, so a
+ready depends only on state. A sender may raise valid at any time and may drop it without a transfer.
+The scan widths hold at ``LANES`` = 8 and for every other value of ``LANES``: the top has 16 chains of
+its own (chains 0 to 15) and each tile has 10 (tile *t* uses chains 16 + 10 *t* to 25 + 10 *t*).
+
+Gradient in
+-----------
+
+A ``gin_data`` beat is ``{type[1:0], wavelet1[31:0], wavelet0[31:0]}`` and a wavelet is
+``{sample[7:0], neuron[7:0], delta[15:0]}``. The delta is a BF16 value, the neuron is the output-neuron
+index (the weight row) and the sample selects the sample slot ``sample mod 4``.
+
+====  ================  ======================================================================
+Type  Beat              Fields used
+====  ================  ======================================================================
+0     two deltas        both wavelets, wavelet 0 first
+1     one delta         wavelet 0; wavelet 1 is ignored
+2     end of sample     sample of wavelet 0; its neuron and delta, and wavelet 1, are ignored
+3     configuration     address in wavelet 0 (32 bits), data in wavelet 1 (32 bits)
+====  ================  ======================================================================
+
+A delta survives when the ReLU bit of its neuron for its sample is 1, and is then multiplied by every
+weight of its row and added into the accumulators of its slot. A delta that does not survive has no
+effect. An end-of-sample beat drains the slot: its ``8 * LANES`` sums leave on gradient out, rounded to
+BF16, and the slot's accumulators return to +0.
+
+Configuration registers
+-----------------------
+
+Configuration is carried in-band on type 3 beats. Registers are write-only: the block has no read path.
+
+=================================================  ==========  ===============================================
+Address                                            Name        Effect
+=================================================  ==========  ===============================================
+0x0000_0000                                        MASK_PTR    ``data[9:0]`` loads the mask write pointer
+0x0001_0000 + (row << 6) + (bank << 1) + 0         WEIGHT_LO   ``data`` loads the staging register
+0x0001_0000 + (row << 6) + (bank << 1) + 1         WEIGHT_HI   writes ``{data, staging}`` to the weight word
+=================================================  ==========  ===============================================
+
+In a weight address, ``row`` is bits 13 to 6 (0 to 255) and ``bank`` is bits 5 to 1, with valid banks
+0 to ``2 * LANES - 1``. Weight bank *m* holds input neurons 4 *m* to 4 *m* + 3 of every row, neuron
+4 *m* + *i* in bits 16 *i* + 15 to 16 *i*, so a row holds ``8 * LANES`` BF16 weights in input-neuron order.
+There is one staging register for the whole block. A WEIGHT_HI write uses whatever it holds, which is the
+data of the last WEIGHT_LO write to any address, or 0 after reset. A beat to any other address (another
+region, a bank of ``2 * LANES`` or more, or nonzero bits 15 to 14) is accepted and changes nothing, the
+staging register included. Bits 31 to 10 of MASK_PTR data are ignored.
+
+Mask write
+----------
+
+Each ``mask_data`` beat is written as mask word *P*, where *P* is the 10-bit mask write pointer, and *P*
+then increments, wrapping from 1023 to 0. Word *P* belongs to sample ``P[9:2]`` and is word
+``k = P[1:0]`` of it. Bit *i* of word *k* holds the ReLU bit of neuron 4 *i* + *k*. The pointer is 0 after
+reset. Mask words are stored in four single-port banks: word *k* of sample *s* is in bank ``(k + s) mod 4``
+at address *s*, so the four words of one sample are read together.
+
+The mask memory is not cleared by reset. A delta whose mask word was never written is decided by whatever
+the memory holds.
+
+Gradient out
+------------
+
+A ``gout_data`` beat carries eight BF16 sums, sum *m* in bits 16 *m* + 15 to 16 *m*. A drain is the
+slot's ``8 * LANES`` sums in input-neuron order, eight to a beat, so it takes ``LANES`` beats: beat *j*
+carries neurons 8 *j* to 8 *j* + 7 (at ``LANES`` = 8, beat *j* is tile *j*'s lanes). Drains leave in the
+order in which their end-of-sample beats were accepted, and the beats of one drain are consecutive.
+``gout_valid`` stays high with the same data until the beat is taken.
+
+Arithmetic
+----------
+
+Each delta and weight is BF16. An input with exponent field 0 is taken as zero of its sign (subnormals
+are flushed). The product is exact: it has a 16-bit significand and is never rounded, flushed or
+overflowed. It is added to the slot's FP32 accumulator exactly, and the sum is rounded once, to nearest
+even at 24 significant bits with an unbounded exponent. The rounded sum then gives the result:
+
+* below 2^-126 in magnitude: +0 (the sign of a flushed result is always +),
+* 2^128 or more in magnitude: infinity of the sum's sign,
+* otherwise the rounded sum.
+
+An exact zero sum is +0, so an accumulator never holds -0. A NaN operand, infinity times zero and the sum
+of opposite infinities give the canonical NaN 0x7FC00000. Infinity plus a finite value is that infinity.
+A drain rounds each FP32 sum to BF16, to nearest even (a sum can round up to infinity). A NaN drains as
+0x7FC0. No subnormal can reach a drain.
+
+The deltas of one slot are added in the order in which they were accepted on gradient in, wavelet 0 of a
+beat before wavelet 1. The order across slots is free and cannot change a result.
+
+=====================================================  ===================
+Case                                                   Result
+=====================================================  ===================
+0x2040 × 0x1F80 (1.5 × 2^-127) added to 0x00800000     0x00E00000
+0x7F00 × 0x4000 (2^128) added to 0xFF000000            0x7F000000
+0x5F80 × 0x5F80 (2^128) added to 0xFF7FFFFF            0x73800000
+-2^-160 added to 0x00800000 (rounds to 2^-126)         0x00800000
+-2^-200 added to an empty accumulator                  +0 (drains 0x0000)
+=====================================================  ===================
+
+Where requests meet
+-------------------
+
+**Mask write against a delta of the same sample.** A delta accepted in cycle *d* is decided with every
+mask word accepted in cycles up to *d* - 1, and with none accepted in cycle *d* or later. Both wavelets of
+one beat see the same mask state. This holds whether the delta's mask line is present or must be filled.
+
+**Mask pointer write against mask beats.** Let a MASK_PTR write be accepted on gradient in, in cycle *t*.
+Mask beats accepted in cycles up to *t* + 2 use the old pointer. ``mask_ready`` is low in cycle *t* + 3 and
+stays low until the new pointer is loaded, and every mask beat accepted after that uses the new pointer.
+The low period lasts at least one cycle, and as long as the configuration beat waits (below).
+
+**Configuration against survivors in flight.** Configuration beats take effect in gradient-in order. A
+configuration beat waits in the ingress until the slot queues are empty and every delta accepted before
+it has read its weight row, and ``gin_ready`` is low while it waits. Deltas accepted before the beat use
+the old weights, and deltas accepted after it use the new ones. The wait has no bound while gradient out
+is stalled, because end-of-sample markers in the queues wait for drain credits.
+
+**Two wavelets of one slot.** Both are decided and, when they survive, added in order, wavelet 0 first.
+When the two wavelets name different samples of the same slot, each is decided by its own sample's mask
+and both are added into the slot.
+
+**A reopened slot.** A sample holds slot ``sample mod 4`` from its first delta to its end of sample, and
+the router must not send a delta of another sample of that slot in between. If it does, the delta is
+decided by its own sample's mask and added into the held slot. Nothing flags it.
+
+**End of sample with no survivors.** The drain carries +0 sums (0x0000).
+
+**Drains against gout backpressure.** A drain that cannot leave is held. At most two drains are in flight
+past the issue unit, so a third end of sample waits in its queue, deltas of its slot queue behind it, and
+``gin_ready`` falls once a queue is nearly full. No drain is lost, overwritten or reordered, whatever the
+pattern of ``gout_ready``.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. Let cycle *r* be the first cycle in which ``rst_n`` is low, and
+cycle *u* the first in which it is high again.
+
+==========================================  ====================================================
+Event                                       Cycle
+==========================================  ====================================================
+``gin_ready``, ``mask_ready`` low           from *r* + 2
+``gout_valid`` low                          from *r* + 2
+Transfers lost with the state               those accepted in cycles *r* and *r* + 1
+``gin_ready``, ``mask_ready`` high again    *u* + 4 at the earliest
+==========================================  ====================================================
+
+``rst_n`` must stay low for at least 4 cycles. Reset clears the slot queues, the drain order, the drain
+credits, the mask lines and the mask write buffer, the mask write pointer, the staging register, the egress
+and the gradient-out register, and leaves every accumulator empty (+0). It leaves the contents of the mask
+and weight memories as they are. In scan shift ``rst_n`` is held high.
+
+Scan
+----
+
+Each scan chain runs from ``scan_in[c]`` to ``scan_out[c]`` while ``scan_en`` is high. The flops of a
+chain shift on the rising edge of ``clk``, and no chain holds more than 450 flops. With ``scan_en`` low the
+scan inputs are ignored.

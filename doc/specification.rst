@@ -1,0 +1,212 @@
+Runner-BDC specification
+========================
+
+Runner-BDC is the backward delta core of one compute core of the wafer-scale training processor. It takes
+gradient wavelets from the core's router, drops those whose output neuron was inactive in the forward
+pass, and multiplies each surviving delta by one row of the transposed weight block. The products are
+added in FP32 for each input neuron and sample slot, and an end-of-sample wavelet returns the slot's sums
+to the router as BF16. The block runs on one clock, ``clk``, at 1.12 GHz (892.8 ps) and is signed off at
+the SS corner (0.63 V, 100 C) of ASAP7. What is seen at the ports and registers is specified in the
+interface document (Runner-BDC interface), which this document does not repeat.
+
+Levels
+------
+
+============  ==============  =========  =====================================================
+Level         Module          Copies     Contents
+============  ==============  =========  =====================================================
+bdc_top       ``bdc_top``     1          front end, 20 SRAM macros, feeders, egress, eight tiles
+bdc_tile      ``bdc_tile``    8          ``LANES`` lanes with their accumulators
+============  ==============  =========  =====================================================
+
+The tiles are ``u_tile_0`` to ``u_tile_7``. Tiles 0 to 3 form the north row from west to east and tiles
+4 to 7 the south row, so tile column *c* holds tiles *c* and *c* + 4. ``LANES`` is the sizing parameter
+(range 4 to 9, set to 8) and is a constant of the design package, so the tile is instantiated without a
+parameter override. Tile *t* owns input neurons ``LANES * t`` to ``LANES * t + LANES - 1``. At ``LANES`` =
+8 it reads exactly weight banks 2 *t* and 2 *t* + 1, and the block has 20 macros. Another value changes
+the number of weight banks (``2 * LANES``), the feed slices and the egress packing, and the floorplan is
+derived again.
+
+Modes are ``func`` (clk at 892.8 ps) and ``shift`` (scan shift, clk at 5 ns).
+
+Pipeline
+--------
+
+Edges are counted from the cycle in which a beat is accepted on gradient in, for a mask line hit and no
+contention.
+
+=====  ==============  =======================================================================
+Edge   Unit            Work
+=====  ==============  =======================================================================
+1      bdc_ingress     input register at the west edge, type decode, line tag compare
+2      bdc_mask        both wavelets looked up in the mask line buffer, survive decision
+3      bdc_compact     survivors and end-of-sample markers written into the slot queues
+4      bdc_issue       one queue head issued
+5      bdc_weights     row address registered once for each tile column
+6      bdc_weights     the weight macros capture the address
+7      bdc_feed        each tile's slice registered beside its macros, with op, slot and delta
+8      bdc_tile        tile input register
+9      bdc_lane        BF16 by BF16 product, exact
+10-12  bdc_lane        FP32 add in three stages, accumulator read at 10 and written at 12
+=====  ==============  =======================================================================
+
+A mask line miss reads the four banks at edge 2 from the ingress register and decides at edge 3 from
+the bank outputs, so it costs one cycle. A delta therefore reaches its accumulator at edge 12 on a hit
+and 13 after a miss. The second survivor of a beat that opens a sample also waits for the issue hold
+(three cycles between issues of one slot), which gives 16. The specification's limit is 18. Every tile
+sees every operation in the same cycle, and nothing after the issue register stalls.
+
+Units
+-----
+
+**Mask unit (bdc_mask).** Four 256x64 banks hold the mask words as the interface describes, so the four
+words of one sample are read in one cycle. The mask line buffer holds one 256-bit mask for each slot with
+its sample tag. A wavelet whose line holds another sample starts a fill, which reads all four banks,
+retags the line and decides that wavelet from the bank outputs. Each wavelet is decided from its own line
+or its own fill, so a beat needs at most two fills. A fill always goes first. Mask writes wait in a small
+buffer, and every bank that no fill uses retires one waiting write a cycle. A write also updates a line
+whose tag is its sample, a fill in progress included, and a waiting write to the sample being filled is
+merged over the fill data. ``mask_ready`` falls when the buffer is full and for a mask pointer write.
+
+**Compactor (bdc_compact).** Packs zero, one or two survivors a cycle into four slot queues of 16 entries
+(two writes a cycle). An end-of-sample beat writes a marker into its slot's queue and the slot number
+into the drain order FIFO. Each queue keeps arrival order, which fixes the order of additions of each
+sample.
+
+**Issue unit (bdc_issue).** Issues one queue head a cycle, chosen round-robin among the eligible slots.
+A slot issued in cycle *t* is held in *t* + 1 and *t* + 2, because the accumulator is read at edge 10 and
+written at edge 12. A survivor is eligible when its slot is not held. A marker is eligible when its slot
+is not held, it heads the drain order FIFO and a drain credit is free. There are two credits, one for the
+tile drain registers and one for the egress chain, and a credit returns only when its drain has left the
+egress chain, so a drain in flight is never overwritten.
+
+**Weight store (bdc_weights).** ``2 * LANES`` banks of 256x64 read at the survivor's neuron index. The
+row address is registered once for each tile column, next to that column's banks. A configuration beat
+waits at the ingress until every earlier survivor has read its row, then writes one bank.
+
+**Feeders (bdc_feed).** Register the op (accumulate or drain), slot, delta and each tile's slice beside
+the macros and drive them to the tile input registers. The north tiles lie just below the logic band. The
+south tiles are reached on M7 over the north tiles.
+
+**Tile (bdc_tile).** ``LANES`` lanes (bdc_lane). A lane multiplies the delta by its weight
+(bdc_bf16_mul), adds the exact product into the slot's FP32 accumulator (bdc_fp32_add) and holds four
+accumulators in flops, each with an empty bit that makes it read as +0. A drain op rounds the slot's sums
+to BF16 (bdc_bf16_round), loads the tile's drain register and sets the empty bits.
+
+**Egress (bdc_egress).** Loads the drain registers into a chain of ``LANES`` beats that runs west along
+the band and shifts one beat a cycle towards the gout register at the west edge. ``gout_ready`` is
+registered at its pin, the gout register has a two-entry skid buffer, and the registered copy stops the
+chain.
+
+**Reset (bdc_reset).** ``rst_n`` is registered at its pin on the west edge, once more for each tile
+column, and again inside each tile. All logic and both readies are reset from these copies, so the
+readies fall in the same cycle as the logic behind them enters reset and rise only after the last copy
+has released. The minimum length of 4 cycles lets the top's copy and the tiles' copy overlap, so no drain
+loaded before the reset can reach the egress after it.
+
+**Wrappers.** ``bdc_sram_256x64`` wraps ``fakeram_256x64`` and ``bdc_clock_gate`` wraps the
+``ICGx1_ASAP7_75t_R`` clock gate. The block has no synchronizer, since every port is synchronous to clk.
+
+Throughput
+----------
+
+With 50% dense masks two wavelets a cycle bring one survivor a cycle. The issue unit sustains one a cycle
+while three or more slots have work, and the 16-entry queues carry a slot over short gaps. Sample ends
+cost most, since a marker can wait for the drain order and for a credit while its slot's next sample
+queues behind it. The testbench's workload run (four samples interleaved, a full-rate mask stream) reports
+the rate as ``survivors_per_cycle`` against the specification's 0.8.
+
+Timing budgets
+--------------
+
+The clock period is 892.8 ps with 30 ps of setup and 8 ps of hold uncertainty, and every path carries a
+5% early and late derate on cells and nets. Port budgets count from the mean clock arrival at the block's
+registers, because the router and the forward core are balanced to the same latency. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF.
+
+============================  ==========  =============  ==============================
+Port                          Direction   Budget (func)  Register
+============================  ==========  =============  ==============================
+gin_valid, gin_data           in          360 ps         ingress register, west edge
+gin_ready                     out         360 ps         ingress, west edge
+gout_valid, gout_data         out         400 ps         gout register, west edge
+gout_ready                    in          400 ps         pin register, west edge
+mask_valid, mask_data         in          470 ps         pin register, north edge
+mask_ready                    out         470 ps         pin register, north edge
+rst_n                         in          450 ps         pin register, west edge
+scan_in, scan_out             in, out     100 ps         first and last flop of a chain
+============================  ==========  =============  ==============================
+
+In shift mode every port has 2 ns. An input with a 360 ps budget leaves 892.8 - 360 - 30 = 502.8 ps, less
+derate and setup, for the pin buffer and the wire to its register, so every functional port is registered
+within a few micrometres of its pin.
+
+The tile's ports are timed against budgets of their own, which the top must keep. The feed inputs arrive
+from the feed registers beside the macros over about 130 um of M7 to the south tiles, and the drain
+outputs go to the egress chain in the band.
+
+===========================  ==========  =============
+Tile port                    Direction   Budget
+===========================  ==========  =============
+feed_*, rst_n                in          360 ps
+drain_valid, drain_data      out         360 ps
+scan_in, scan_out            in, out     100 ps
+===========================  ==========  =============
+
+Floorplan
+---------
+
+The outline is 1.5:1. The 20 macros (16.72 by 42 um) stand in one row along the north edge, unrotated, in
+mirrored pairs whose pin edges face a narrow channel, since every macro pin is on its west edge on M4 and
+is reached on M5 to M7 over the macros. The four mask banks form the west end of the row, and the four
+weight banks of tiles *t* and *t* + 4 stand above tile column *t*. Below the row runs the top's logic band,
+with the front end (ingress, mask logic, compactor, queues, issue, egress, reset) at its west end and the
+feeders along it. The tile array (two rows of four) fills the south part.
+
+The macro row sets the width: ten mirrored pairs of 2 x 16.72 um with a 3 um pin channel each, and a
+small gap between pairs, give about 370 um, so the die is about 375 um wide and 250 um high. Each tile is
+sized at 70% utilization from its scan-mapped netlist. The tiles' final outline, the band height and the
+top's utilization are taken from the measured cell areas and recorded in the run records.
+
+Router pins and ``rst_n`` are on the west edge within the band, mask pins on the north edge above the
+mask banks, ``clk`` at the middle of the north edge, scan pins on the south and east edges, and each
+tile's pins on its north edge. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the
+core's power grid.
+
+Clock
+-----
+
+The insertion delay from the block's clock pin to any flop or SRAM is at most 640 ps, of which at most
+380 ps lies inside a tile, and the skew is within 120 ps across the block and 60 ps inside a tile. The
+targets are 250 ps and 40 ps of skew inside a tile, about 220 ps from the clk pin to the tile clock pins,
+and 600 ps and 100 ps across the block. The top's tree is a balanced trunk from the clk pin to the eight
+tile clock pins and to the top's registers, with the SRAM clock pins on the register tree. The branch to a
+south tile is over 300 um long, which repeated M4 to M6 wire cannot cover within the budget at SS, so the
+trunk is routed on M7 with a double width and spacing rule and uses low-Vt buffers that the leakage ECO
+leaves alone. Each tile's SS and FF Liberty views carry its insertion delay.
+
+Scan
+----
+
+Full scan with fine clock gating. Scan flops replace plain ones after the floorplan, and chains are
+stitched by placement after global placement, at most 450 flops each against the specification's limit
+of 500. Each tile has 10 chains on its own ports, which the top passes to its scan ports, and the top's
+flops form 16 chains of their own. Each clock gate's test enable is ``scan_en``. In shift mode
+``scan_en`` is 1 and ``rst_n`` is inactive.
+
+Power grid
+----------
+
+Tiles have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top adds M5 straps
+over the SRAMs' M4 supply pins, M7 straps over the whole die joined to the tiles' M6, and the M8 and M9
+straps of the core's grid, which feeds the block at points on every M9 strap every 40 um. The static
+drop limit of 3% per rail is shared as 1% in the tile and 2% in the top, because the drops of the two
+levels add. Each macro counts 4 mW.
+
+Vt mix and leakage
+------------------
+
+Synthesis maps to RVT, LVT and SLVT, and closure keeps SLVT at or under 25% of each level's cells
+against the specification's 28%. The leakage ECO then swaps cells on the closed database towards RVT by
+slack, to at least 35% RVT and at most 28% SLVT, with every mode and corner met, and reports TT leakage
+before and after.
