@@ -1,0 +1,77 @@
+{
+  "top": "bdc_tile",
+  "files": [
+    "rtl/bdc_pkg.sv",
+    "rtl/bdc_clock_gate.sv",
+    "rtl/bdc_bf16_mul.sv",
+    "rtl/bdc_fp32_add.sv",
+    "rtl/bdc_bf16_round.sv",
+    "rtl/bdc_lane.sv",
+    "rtl/bdc_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8928,
+      "target_ns": 0.8928
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bdc_tb",
+    "files": [
+      "rtl/bdc_sram_256x64.sv",
+      "rtl/bdc_reset.sv",
+      "rtl/bdc_ingress.sv",
+      "rtl/bdc_config.sv",
+      "rtl/bdc_mask.sv",
+      "rtl/bdc_compact.sv",
+      "rtl/bdc_issue.sv",
+      "rtl/bdc_weights.sv",
+      "rtl/bdc_feed.sv",
+      "rtl/bdc_egress.sv",
+      "rtl/bdc_top.sv",
+      "model/bdc_model_pkg.sv",
+      "tb/bdc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=config",
+      "+test=fpcorner",
+      "+test=latency",
+      "+test=reset",
+      "+test=misuse",
+      "+test=drains",
+      "+test=maskrace",
+      "+test=spacing"
+    ],
+    "instance": "dut.u_tile_0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bdc_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bdc_tile/setup.tcl",
+    "sdc": [
+      "constraints/bdc_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
