@@ -1,0 +1,62 @@
+LEVEL ?= bdc_tile
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+include tools/tools.mk
+
+# sources of each level, from its design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_bdc_tile := $(call design_files,designs/bdc_tile.json)
+RTL_bdc_top := $(call design_files,design.json)
+BLOCKS_bdc_tile :=
+BLOCKS_bdc_top := bdc_tile
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+LEVEL_FILES = flow/$(1)/setup.tcl $(wildcard flow/$(1)/floorplan.tcl)
+
+.PHONY: synth floorplan place early clean FORCE
+.SECONDEXPANSION:
+.SECONDARY:
+
+synth: build/$(LEVEL)/synth.v
+floorplan: build/$(LEVEL)/floorplan.odb
+place: build/$(LEVEL)/placed.odb
+
+# A stage reruns when the content of its inputs changes: each stamp holds a hash of them,
+# and is rewritten only when that hash differs.
+define stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+BLOCK_VIEWS = $(foreach block,$(BLOCKS_$(1)),$(wildcard build/$(block)/views/$(block)_ss.lib))
+
+build/%/synth.stamp: FORCE $$(RTL_$$*) $$(call BLOCK_VIEWS,$$*) constraints/$$*.func.sdc tools/synth.tcl tools/tools.mk
+	$(call stamp,$(SYNTH_SETTINGS) $(BLOCKS_$*) $(MACRO_LIBS))
+
+build/%/synth.v: build/%/synth.stamp
+	$(call synthesize,$*)
+	@cat build/$*/reports/synth_vt.txt
+
+build/%/floorplan.stamp: FORCE build/%/synth.v constraints/$$*.func.sdc $(FLOW_LIB) $$(call LEVEL_FILES,$$*)
+	$(call stamp,$(PNR_SETTINGS))
+
+build/%/floorplan.odb: build/%/floorplan.stamp
+	$(call layout,$*,floorplan)
+
+build/%/placed.stamp: FORCE build/%/floorplan.odb constraints/$$*.func.sdc $(FLOW_LIB) $$(call LEVEL_FILES,$$*)
+	$(call stamp,$(PNR_SETTINGS))
+
+build/%/placed.odb: build/%/placed.stamp
+	$(call layout,$*,place)
+	@cat build/$*/reports/placed_summary.txt
+
+# constraints and taps of the placed layout against the sign-off limits
+early: build/$(LEVEL)/placed.odb
+	signoff run signoff/$(LEVEL).toml --early build/$(LEVEL)/placed.def
+
+clean:
+	rm -rf build/$(LEVEL)/*.stamp build/$(LEVEL)/*.odb build/$(LEVEL)/*.def build/$(LEVEL)/synth.v
+
+FORCE:
