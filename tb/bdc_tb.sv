@@ -700,6 +700,24 @@ module bdc_tb;
     wait_idle(2000);
   endtask
 
+  // large, small, minus large: the residue shows the rounding of the first sum at full FP32 precision
+  function automatic void push_cancellation(int sample, int spread);
+    int major_row;
+    logic [15:0] major;
+    logic [15:0] minor;
+
+    major_row = pick_row();
+    major = moderate_bf16() | 16'h0001;
+    major[14:7] = 8'(132 + below(8));
+    minor = moderate_bf16() | 16'h0001;
+    minor[14:7] = 8'(int'(major[14:7]) - 6 - below(spread));
+    push_gin(single_beat(wavelet(sample, major_row, major)), 0);
+    push_gin(single_beat(wavelet(sample, pick_row(), minor)), 0);
+    if (chance(50)) push_gin(single_beat(wavelet(sample, pick_row(), minor ^ 16'h8000)), 0);
+    push_gin(single_beat(wavelet(sample, major_row, major ^ 16'h8000)), 0);
+    push_gin(end_beat(sample), 0);
+  endfunction
+
   task automatic run_float();
     logic [15:0] operand [7];
     logic [15:0] none [$];
@@ -740,6 +758,17 @@ module bdc_tb;
     float_case(5, none, 16'h2000, 2, 16'h0000);
     float_case(6, none, 16'h8000, 7, 16'h0000);
     float_case(7, '{16'h0080, 16'h8080}, 16'h0000, 1, 16'h0000);
+
+    // rounding of inexact sums, made visible by cancellation
+    rows_in_use.delete();
+    for (int r = 24; r < 40; r++) begin
+      rows_in_use.push_back(r);
+      push_weight_row(r, 0);
+    end
+    for (int i = 0; i < 160; i++) push_cancellation(i % 16, 24);
+    wait_idle(20000);
+    rows_in_use.delete();
+    for (int r = 8; r < 24; r++) rows_in_use.push_back(r);
 
     // random full-range deltas and weights
     open_slots(2, 20, 1);
@@ -948,6 +977,7 @@ module bdc_tb;
     int offset;
     bit hit;
     logic [63:0] old_word;
+    int other [2];
     longint delta_cycle;
     longint write_cycle;
 
@@ -968,11 +998,18 @@ module bdc_tb;
       wait_idle(2000);
       settle(8);
 
-      // the new word inverts every bit
+      // the new word inverts every bit; from trial 10 two fills of other slots run in the cycle before
       old_word = model.mask_word[sample][word];
+      if (trial >= 10) begin
+        other[0] = (sample + 1 + 4 * below(8)) % 32;
+        other[1] = (sample + 2 + 4 * below(8)) % 32;
+        push_gin(pair_beat(wavelet(other[0], pick_row(), moderate_bf16()), wavelet(other[1], pick_row(), moderate_bf16())), 1);
+        push_mask(~old_word, 2 + offset);
+      end else begin
+        push_mask(~old_word, 2 + offset);
+      end
       push_gin(((trial / 10) == 2) ? pair_beat(wavelet(sample, neuron, moderate_bf16()), wavelet(sample, neuron, moderate_bf16()))
-                                   : single_beat(wavelet(sample, neuron, moderate_bf16())), 2);
-      push_mask(~old_word, 2 + offset);
+                                   : single_beat(wavelet(sample, neuron, moderate_bf16())), (trial >= 10) ? 0 : 2);
       push_gin(single_beat(wavelet(sample, neuron, moderate_bf16())), 6);
       push_gin(single_beat(wavelet(sample, pick_row(), moderate_bf16())), 0);
       push_gin(end_beat(sample), 0);
@@ -985,6 +1022,10 @@ module bdc_tb;
       end
       if ((delta_cycle < 0) || (write_cycle - delta_cycle != offset)) begin
         fail($sformatf("visibility trial: mask write at offset %0d not reached (delta %0d, write %0d)", offset, delta_cycle, write_cycle));
+      end
+      if (trial >= 10) begin
+        push_gin(end_beat(other[0]), 0);
+        push_gin(end_beat(other[1]), 0);
       end
       wait_idle(2000);
       if (model.mask_word[sample][word] !== ~old_word) fail("visibility trial: mask word not written at the pointer");
@@ -1009,6 +1050,7 @@ module bdc_tb;
       push_gin(end_beat((trial + 8) % 16), 0);
       push_gin(end_beat((trial + 9) % 16), 0);
       push_gin(end_beat((trial + 10) % 16), 0);
+      for (int i = 0; i < 8; i++) push_cancellation(trial, 20);
       wait_idle(5000);
     end
   endtask
