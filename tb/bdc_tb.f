@@ -9,6 +9,7 @@ rtl/bdc_tile.sv
 rtl/bdc_reset.sv
 rtl/bdc_fifo.sv
 rtl/bdc_slot_queue.sv
+rtl/bdc_word_queue.sv
 rtl/bdc_ingress.sv
 rtl/bdc_config.sv
 rtl/bdc_mask.sv
