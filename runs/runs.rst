@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup and hold at SS (0.63 V, 100 C)
+with the 5% derates and the 30 ps and 8 ps uncertainties of the func constraints, under ideal
+clocks and placement wire estimates. No run has reached global routing yet, so overflow is the
+global placer's final density overflow and no DRC count exists.
+
+============================  ============  =========  ==========  =========  ==========  =====  ==========================
+run                           stage         WNS (ps)   TNS (ps)    hold (ps)  overflow    DRC    area (um2)
+============================  ============  =========  ==========  =========  ==========  =====  ==========================
+`tile_synth_1`_               synthesis     +3 est.    n/a         n/a        n/a         n/a    1858 (2041 scan-mapped)
+`tile_place_fanout`_          placement     -75.7      -3023.4     +14.3      0.100       n/a    2126, 72.7%
+`tile_place_vt`_              placement     +7.8       0.0         +4.5       0.100       n/a    2122, 72.5%
+`tile_place_1`_               placement     +1.6       0.0         +14.3      0.100       n/a    2123, 72.6%
+`tile_early_1`_               early check   n/a        n/a         n/a        n/a         n/a    n/a
+============================  ============  =========  ==========  =========  ==========  =====  ==========================
+
+.. _tile_synth_1: tile_synth_1.rst
+.. _tile_place_fanout: tile_place_fanout.rst
+.. _tile_place_vt: tile_place_vt.rst
+.. _tile_place_1: tile_place_1.rst
+.. _tile_early_1: tile_early_1.rst
