@@ -12,7 +12,7 @@ BLOCKS_bdc_tile :=
 BLOCKS_bdc_top := bdc_tile
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
-LEVEL_FILES = flow/$(1)/setup.tcl $(wildcard flow/$(1)/floorplan.tcl)
+LEVEL_FILES = $(wildcard flow/$(1)/*.tcl)
 
 .PHONY: synth floorplan place early clean FORCE
 .SECONDEXPANSION:
