@@ -148,8 +148,8 @@ outputs go to the egress chain in the band.
 ===========================  ==========  =============
 Tile port                    Direction   Budget
 ===========================  ==========  =============
-feed_*, rst_n                in          360 ps
-drain_valid, drain_data      out         360 ps
+feed_*, rst_n                in          357 ps (40%)
+drain_valid, drain_data      out         357 ps (40%)
 scan_in, scan_out            in, out     100 ps
 ===========================  ==========  =============
 

@@ -14,6 +14,23 @@ sdc = ["constraints/bdc_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/bdc_tile.shift.sdc"]
 
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
