@@ -10,6 +10,9 @@
     "rtl/bdc_lane.sv",
     "rtl/bdc_tile.sv",
     "rtl/bdc_reset.sv",
+    "rtl/bdc_fifo.sv",
+    "rtl/bdc_slot_queue.sv",
+    "rtl/bdc_word_queue.sv",
     "rtl/bdc_ingress.sv",
     "rtl/bdc_config.sv",
     "rtl/bdc_mask.sv",

@@ -27,6 +27,9 @@
     "files": [
       "rtl/bdc_sram_256x64.sv",
       "rtl/bdc_reset.sv",
+      "rtl/bdc_fifo.sv",
+      "rtl/bdc_slot_queue.sv",
+      "rtl/bdc_word_queue.sv",
       "rtl/bdc_ingress.sv",
       "rtl/bdc_config.sv",
       "rtl/bdc_mask.sv",
