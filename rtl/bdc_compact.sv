@@ -17,6 +17,7 @@ module bdc_compact
 
   // slot queues
   input  logic [SLOTS-1:0]       queue_pop,
+  output logic [SLOTS-1:0]       queue_valid,
   output logic [SLOTS-1:0]       head_marker,
   output logic [SLOTS-1:0][7:0]  head_neuron,
   output logic [SLOTS-1:0][15:0] head_delta,
@@ -60,6 +61,7 @@ module bdc_compact
       .push_first  (take0 ? record0 : record1),
       .push_second (record1),
       .pop         (queue_pop[s]),
+      .head_valid  (queue_valid[s]),
       .head        (head),
       .count       (queue_count[s])
     );
@@ -75,23 +77,17 @@ module bdc_compact
   end
 
   // drain order of the end-of-sample markers
-  logic [$clog2(ORDER_DEPTH):0] order_count;
-
   bdc_fifo #(
     .WIDTH (2),
-    .DEPTH (ORDER_DEPTH),
-    .GATED (1'b0)
+    .DEPTH (ORDER_DEPTH)
   ) u_order (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (decision_write[0] && decision_marker),
-    .push_data (decision_slot0),
-    .pop       (order_pop),
-    .head      (order_slot),
-    .count     (order_count)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (decision_write[0] && decision_marker),
+    .push_data  (decision_slot0),
+    .pop        (order_pop),
+    .head_valid (order_valid),
+    .head       (order_slot)
   );
-
-  assign order_valid = order_count != '0;
 
 endmodule

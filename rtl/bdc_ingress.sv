@@ -14,7 +14,7 @@ module bdc_ingress
   output logic                          gin_ready,
 
   // mask write ordering
-  input  logic [SEQUENCE_BITS-1:0]      word_count,
+  input  logic [SEQUENCE_BITS-1:0]      arrival_boundary,
   input  logic [SEQUENCE_BITS-1:0]      apply_sequence,
   output logic [1:0]                    apply_block,
 
@@ -24,6 +24,8 @@ module bdc_ingress
   output logic [31:0]                   head_wavelet0,
   output logic [31:0]                   head_wavelet1,
   output logic [SEQUENCE_BITS-1:0]      head_boundary,
+  output logic [1:0][15:0]              head_word_select,
+  output logic [1:0][63:0]              head_bit_select,
   input  logic                          head_done,
   output logic                          head_consumed,
 
@@ -42,140 +44,160 @@ module bdc_ingress
 );
 
   localparam int SKID_DEPTH = 3;
-  localparam int PENDING = SKID_DEPTH + 1;
+  localparam int CAPACITY = SKID_DEPTH + 1;
 
-  // pin register
-  logic        pin_valid;
-  logic [65:0] pin_data;
-  logic        clk_pin;
-
-  bdc_clock_gate u_gate_pin (
-    .clk         (clk),
-    .enable      (gin_ready),
-    .test_enable (scan_en),
-    .clk_gated   (clk_pin)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pin_valid <= 1'b0;
-    end else begin
-      pin_valid <= gin_valid && gin_ready;
-    end
-  end
-
-  always_ff @(posedge clk_pin) begin
-    pin_data <= gin_data;
-  end
-
-  // skid entries hold the beats older than the pin register
+  // the head register takes a beat from the skid entries or the pins; the
+  // skid is a ring, so arrivals are written without waiting for the decision
+  logic [65:0]              head_data;
   logic [1:0]               skid_count;
+  logic [1:0]               skid_read;
+  logic [1:0]               skid_write;
   logic [65:0]              skid_data [SKID_DEPTH];
   logic [SEQUENCE_BITS-1:0] skid_boundary [SKID_DEPTH];
+  logic                     ready_q;
+  logic                     arrival;
+  logic                     head_take;
+  logic                     skid_pop;
+  logic                     skid_push;
+  logic                     config_ok;
 
-  // pending beats, oldest first
-  logic [PENDING-1:0]       list_valid;
-  logic [65:0]              list_data [PENDING];
-  logic [SEQUENCE_BITS-1:0] list_boundary [PENDING];
-
-  always_comb begin
-    for (int k = 0; k < PENDING; k++) begin
-      if (k < int'(skid_count)) begin
-        list_valid[k] = 1'b1;
-        list_data[k] = skid_data[k % SKID_DEPTH];
-        list_boundary[k] = skid_boundary[k % SKID_DEPTH];
-      end else begin
-        list_valid[k] = k == int'(skid_count) && pin_valid;
-        list_data[k] = pin_data;
-        list_boundary[k] = word_count;
-      end
-    end
-  end
-
-  // head
-  logic config_ok;
-
-  assign head_valid = list_valid[0];
-  assign head_type = list_data[0][65:64];
-  assign head_wavelet1 = list_data[0][63:32];
-  assign head_wavelet0 = list_data[0][31:0];
-  assign head_boundary = list_boundary[0];
+  assign head_type = head_data[65:64];
+  assign head_wavelet1 = head_data[63:32];
+  assign head_wavelet0 = head_data[31:0];
 
   assign config_ok = queues_empty && decision_empty && !config_busy;
   assign head_consumed = head_valid && (head_type == BEAT_CONFIG ? config_ok : head_done);
   assign config_execute = head_consumed && head_type == BEAT_CONFIG;
 
-  // beats left after this cycle
-  logic [PENDING-1:0]       rest_valid;
-  logic [65:0]              rest_data [PENDING];
-  logic [SEQUENCE_BITS-1:0] rest_boundary [PENDING];
+  assign arrival = gin_valid && ready_q;
+  assign head_take = !head_valid || head_consumed;
+  assign skid_pop = head_take && skid_count != 2'd0;
+  assign skid_push = arrival && !(head_take && skid_count == 2'd0);
 
-  always_comb begin
-    for (int k = 0; k < PENDING; k++) begin
-      if (head_consumed) begin
-        rest_valid[k] = k + 1 < PENDING ? list_valid[(k+1) % PENDING] : 1'b0;
-        rest_data[k] = list_data[(k+1) % PENDING];
-        rest_boundary[k] = list_boundary[(k+1) % PENDING];
-      end else begin
-        rest_valid[k] = list_valid[k];
-        rest_data[k] = list_data[k];
-        rest_boundary[k] = list_boundary[k];
-      end
-    end
-  end
+  function automatic logic [1:0] ring_next(logic [1:0] index);
+    return index == 2'(SKID_DEPTH - 1) ? 2'd0 : index + 2'd1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_valid <= 1'b0;
       skid_count <= '0;
+      skid_read <= '0;
+      skid_write <= '0;
     end else begin
-      skid_count <= 2'(rest_valid[0]) + 2'(rest_valid[1]) + 2'(rest_valid[2]);
+      if (head_take) begin
+        head_valid <= skid_count != 2'd0 || arrival;
+      end
+      if (skid_pop) begin
+        skid_read <= ring_next(skid_read);
+      end
+      if (skid_push) begin
+        skid_write <= ring_next(skid_write);
+      end
+      skid_count <= skid_count - 2'(skid_pop) + 2'(skid_push);
+    end
+  end
+
+  // next head and its lookup selects, decoded ahead of the register
+  logic [65:0]              next_data;
+  logic [SEQUENCE_BITS-1:0] next_boundary;
+
+  assign next_data = skid_count != 2'd0 ? skid_data[skid_read] : gin_data;
+  assign next_boundary = skid_count != 2'd0 ? skid_boundary[skid_read] : arrival_boundary;
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      head_data <= next_data;
+      head_boundary <= next_boundary;
+      for (int w = 0; w < 2; w++) begin
+        head_word_select[w] <= 16'd1 << {next_data[32*w+25 -: 2], next_data[32*w+17 -: 2]};
+        head_bit_select[w] <= 64'd1 << next_data[32*w+23 -: 6];
+      end
     end
   end
 
   for (genvar k = 0; k < SKID_DEPTH; k++) begin : g_skid
-    always_ff @(posedge clk) begin
-      if (rest_valid[k]) begin
-        skid_data[k] <= rest_data[k];
-        skid_boundary[k] <= rest_boundary[k];
-      end
+    logic                     clk_entry;
+    logic [65:0]              data;
+    logic [SEQUENCE_BITS-1:0] boundary;
+
+    bdc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ready_q && skid_write == 2'(k)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      data <= gin_data;
+      boundary <= arrival_boundary;
     end
+
+    assign skid_data[k] = data;
+    assign skid_boundary[k] = boundary;
   end
 
-  // a mask word may not reach the lines while an older delta beat is undecided
-  logic [1:0][PENDING-1:0] blocks;
+  // a mask word may not become visible while an older delta beat is undecided
+  logic [SKID_DEPTH-1:0] skid_valid;
+
+  always_comb begin
+    for (int k = 0; k < SKID_DEPTH; k++) begin
+      skid_valid[k] = 2'((k + SKID_DEPTH - int'(skid_read)) % SKID_DEPTH) < skid_count;
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      for (int k = 0; k < PENDING; k++) begin
-        blocks[w][k] = rest_valid[k]
-                    && rest_data[k][65] == 1'b0
-                    && $signed(rest_boundary[k] - apply_sequence - SEQUENCE_BITS'(w)) <= 0;
+      apply_block[w] = head_valid
+                    && !head_consumed
+                    && head_data[65] == 1'b0
+                    && $signed(head_boundary - apply_sequence - SEQUENCE_BITS'(w)) <= 0;
+      for (int k = 0; k < SKID_DEPTH; k++) begin
+        if (skid_valid[k]
+            && skid_data[k][65] == 1'b0
+            && $signed(skid_boundary[k] - apply_sequence - SEQUENCE_BITS'(w)) <= 0) begin
+          apply_block[w] = 1'b1;
+        end
       end
-      apply_block[w] = |blocks[w];
     end
   end
 
-  // mask pointer writes stop the mask port three cycles after acceptance
+  // a mask pointer write holds the mask port from the third cycle after acceptance
+  logic arrival_pointer_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      arrival_pointer_write <= 1'b0;
       pointer_hold_request <= 1'b0;
     end else begin
-      pointer_hold_request <= pin_valid
-                           && pin_data[65:64] == BEAT_CONFIG
-                           && pin_data[31:0] == {REGION_CONTROL, ADDR_MASK_PTR};
+      arrival_pointer_write <= arrival
+                            && gin_data[65:64] == BEAT_CONFIG
+                            && gin_data[31:0] == {REGION_CONTROL, ADDR_MASK_PTR};
+      pointer_hold_request <= arrival_pointer_write;
     end
   end
 
-  // queue entries every beat in flight may still take
+  // queue entries that the beats in flight may still take
+  logic [CAPACITY-1:0]   list_valid;
+  logic [65:0]           list_data [CAPACITY];
   logic [SLOTS-1:0][5:0] queue_claim;
   logic [SLOTS-1:0]      queue_full;
+
+  always_comb begin
+    list_valid[0] = head_valid;
+    list_data[0] = head_data;
+    for (int k = 0; k < SKID_DEPTH; k++) begin
+      list_valid[k + 1] = skid_valid[k];
+      list_data[k + 1] = skid_data[k];
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       queue_claim[s] = 6'(queue_count[s]);
       queue_claim[s] = queue_claim[s] + 6'(decision_write[0] && decision_slot0 == 2'(s));
       queue_claim[s] = queue_claim[s] + 6'(decision_write[1] && decision_slot1 == 2'(s));
-      for (int k = 0; k < PENDING; k++) begin
+      for (int k = 0; k < CAPACITY; k++) begin
         if (list_valid[k] && list_data[k][65:64] != BEAT_CONFIG) begin
           queue_claim[s] = queue_claim[s] + 6'(list_data[k][25:24] == 2'(s));
         end
@@ -183,32 +205,35 @@ module bdc_ingress
           queue_claim[s] = queue_claim[s] + 6'(list_data[k][57:56] == 2'(s));
         end
       end
-      queue_full[s] = queue_claim[s] + (gin_ready ? 6'd4 : 6'd2) > 6'(QUEUE_DEPTH);
+      queue_full[s] = queue_claim[s] + (ready_q ? 6'd4 : 6'd2) > 6'(QUEUE_DEPTH);
     end
   end
 
-  // registered ready
+  // registered ready; one more beat can arrive before a low ready is seen
   logic [2:0] pending_after;
-  logic       skid_room;
+  logic       room;
   logic       config_waiting;
 
   always_comb begin
-    pending_after = '0;
-    config_waiting = 1'b0;
-    for (int k = 0; k < PENDING; k++) begin
-      pending_after = pending_after + 3'(rest_valid[k]);
-      config_waiting = config_waiting || (rest_valid[k] && rest_data[k][65:64] == BEAT_CONFIG);
+    pending_after = 3'(skid_count) + 3'(head_valid && !head_consumed);
+    config_waiting = head_valid && !head_consumed && head_type == BEAT_CONFIG;
+    for (int k = 0; k < SKID_DEPTH; k++) begin
+      if (skid_valid[k] && skid_data[k][65:64] == BEAT_CONFIG) begin
+        config_waiting = 1'b1;
+      end
     end
   end
 
-  // one more beat can arrive before a low ready is seen
-  assign skid_room = pending_after + 3'(gin_ready) + 3'd1 <= 3'(SKID_DEPTH);
+  assign room = pending_after + 3'(ready_q) + 3'd1 <= 3'(CAPACITY);
 
+  // the port copy drives only the pin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gin_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      gin_ready <= ready_enable && skid_room && !config_waiting && !(|queue_full);
+      gin_ready <= ready_enable && room && !config_waiting && !(|queue_full);
+      ready_q <= ready_enable && room && !config_waiting && !(|queue_full);
     end
   end
 

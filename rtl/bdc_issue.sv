@@ -5,7 +5,7 @@ module bdc_issue
   input  logic                   rst_n,
 
   // queue heads
-  input  logic [SLOTS-1:0][4:0]  queue_count,
+  input  logic [SLOTS-1:0]       queue_valid,
   input  logic [SLOTS-1:0]       head_marker,
   input  logic [SLOTS-1:0][7:0]  head_neuron,
   input  logic [SLOTS-1:0][15:0] head_delta,
@@ -36,7 +36,7 @@ module bdc_issue
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      eligible[s] = queue_count[s] != 5'd0
+      eligible[s] = queue_valid[s]
                  && !held_first[s]
                  && !held_second[s]
                  && (!head_marker[s] || (order_valid && order_slot == 2'(s) && credits != 2'd0));

@@ -20,7 +20,7 @@ module bdc_mask
   output logic                     pointer_loaded,
 
   // write ordering against the gin beats
-  output logic [SEQUENCE_BITS-1:0] word_count,
+  output logic [SEQUENCE_BITS-1:0] arrival_boundary,
   output logic [SEQUENCE_BITS-1:0] apply_sequence,
   input  logic [1:0]               apply_block,
 
@@ -30,6 +30,8 @@ module bdc_mask
   input  logic [31:0]              head_wavelet0,
   input  logic [31:0]              head_wavelet1,
   input  logic [SEQUENCE_BITS-1:0] head_boundary,
+  input  logic [1:0][15:0]         head_word_select,
+  input  logic [1:0][63:0]         head_bit_select,
   output logic                     head_done,
   input  logic                     head_consumed,
 
@@ -55,6 +57,7 @@ module bdc_mask
   logic [9:0]  pointer;
   logic        pointer_hold;
   logic        clk_word;
+  logic [SEQUENCE_BITS-1:0] word_count;
 
   bdc_clock_gate u_gate_word (
     .clk         (clk),
@@ -89,6 +92,9 @@ module bdc_mask
       word_count <= word_count + SEQUENCE_BITS'(word_valid);
     end
   end
+
+  // a gin beat accepted now sees every word that has reached the pin register
+  assign arrival_boundary = word_count + SEQUENCE_BITS'(word_valid);
 
   // words not yet visible wait in order
   logic                 waiting_push;
@@ -217,6 +223,8 @@ module bdc_mask
   logic [3:0][3:0][63:0]     line_word;
 
   // fill state
+  logic        fill_launch;
+  logic [7:0]  launch_sample;
   logic        fill_active;
   logic [7:0]  fill_sample;
   logic [1:0]  decided;
@@ -230,8 +238,8 @@ module bdc_mask
   // is applied, because every waiting word is newer than the head
   logic [MASK_BANKS-1:0][BANK_DEPTH-1:0] merge_match;
   logic [MASK_BANKS-1:0][BANK_DEPTH-1:0] merge_select;
-  logic [1:0][1:0]                       fill_bank;
-  logic [1:0][5:0]                       fill_index;
+  logic [1:0][3:0]                       fill_bank_select;
+  logic [1:0][63:0]                      fill_bit_select;
 
   always_comb begin
     for (int b = 0; b < MASK_BANKS; b++) begin
@@ -250,8 +258,8 @@ module bdc_mask
     if (fill_launch) begin
       merge_select <= merge_match;
       for (int w = 0; w < 2; w++) begin
-        fill_bank[w] <= neuron[w][1:0] + launch_sample[1:0];
-        fill_index[w] <= neuron[w][7:2];
+        fill_bank_select[w] <= 4'd1 << (neuron[w][1:0] + launch_sample[1:0]);
+        fill_bit_select[w] <= head_bit_select[w];
       end
     end
   end
@@ -279,15 +287,21 @@ module bdc_mask
   logic [1:0] line_bit;
   logic [1:0] fill_bit;
   logic [1:0] survive;
-  logic       fill_launch;
-  logic [7:0] launch_sample;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       undecided[w] = head_delta && head_clear && need[w] && !decided[w];
       line_hit[w] = line_valid[slot[w]] && line_tag[slot[w]] == sample[w];
-      line_bit[w] = line_word[slot[w]][neuron[w][1:0]][neuron[w][7:2]];
-      fill_bit[w] = bank_merged[fill_bank[w]][fill_index[w]];
+      line_bit[w] = 1'b0;
+      fill_bit[w] = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 4; k++) begin
+          line_bit[w] = line_bit[w] || (head_word_select[w][4*l + k] && |(line_word[l][k] & head_bit_select[w]));
+        end
+      end
+      for (int b = 0; b < MASK_BANKS; b++) begin
+        fill_bit[w] = fill_bit[w] || (fill_bank_select[w][b] && |(bank_merged[b] & fill_bit_select[w]));
+      end
       from_fill[w] = undecided[w] && fill_active && sample[w] == fill_sample;
       from_line[w] = undecided[w] && !fill_active && line_hit[w];
       remaining[w] = undecided[w] && !from_fill[w] && !from_line[w];
@@ -332,10 +346,13 @@ module bdc_mask
     end
   end
 
-  // line words, a visible write goes over the fill data
+  // line words, a visible write goes over the fill data. The gates open for
+  // any waiting word of the line, because the apply decision comes too late
+  // for their enable
   for (genvar l = 0; l < 4; l++) begin : g_line
     for (genvar k = 0; k < 4; k++) begin : g_word
       logic        write_fill;
+      logic [1:0]  match;
       logic [1:0]  write_apply;
       logic        clk_line;
       logic [63:0] data;
@@ -343,15 +360,16 @@ module bdc_mask
       assign write_fill = fill_active && fill_sample[1:0] == 2'(l);
 
       for (genvar w = 0; w < 2; w++) begin : g_apply
-        assign write_apply[w] = apply[w]
-                             && candidate_slot[w] == 2'(l)
-                             && candidate_word[w] == 2'(k)
-                             && line_tag[l] == candidate_sample[w];
+        assign match[w] = candidate_valid[w]
+                       && candidate_slot[w] == 2'(l)
+                       && candidate_word[w] == 2'(k)
+                       && line_tag[l] == candidate_sample[w];
+        assign write_apply[w] = apply[w] && match[w];
       end
 
       bdc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (write_fill || write_apply != 2'b00),
+        .enable      (write_fill || match != 2'b00),
         .test_enable (scan_en),
         .clk_gated   (clk_line)
       );
@@ -361,7 +379,7 @@ module bdc_mask
           data <= candidate_data[1];
         end else if (write_apply[0]) begin
           data <= candidate_data[0];
-        end else begin
+        end else if (write_fill) begin
           data <= fill_word[k];
         end
       end
@@ -383,12 +401,15 @@ module bdc_mask
 
   for (genvar b = 0; b < MASK_BANKS; b++) begin : g_bank_queue
     logic [1:0]  slot_after_pop;
+    logic        push_possible;
     logic        push_second;
     logic [7:0]  push_address;
     logic [63:0] push_data;
 
     assign slot_after_pop = bank_count[b] - 2'(bank_retire[b]);
     assign push_second = apply[1] && candidate_bank[1] == 2'(b);
+    assign push_possible = (candidate_valid[0] && candidate_bank[0] == 2'(b))
+                        || (candidate_valid[1] && candidate_bank[1] == 2'(b));
     assign push_address = push_second ? candidate_sample[1] : candidate_sample[0];
     assign push_data = push_second ? candidate_data[1] : candidate_data[0];
 
@@ -401,18 +422,18 @@ module bdc_mask
     end
 
     for (genvar e = 0; e < BANK_DEPTH; e++) begin : g_entry
-      logic        load;
       logic        take_push;
+      logic        take_next;
       logic        clk_entry;
       logic [7:0]  address;
       logic [63:0] data;
 
       assign take_push = bank_push[b] && slot_after_pop == 2'(e);
-      assign load = take_push || (bank_retire[b] && 2'(e + 1) < bank_count[b]);
+      assign take_next = bank_retire[b] && 2'(e + 1) < bank_count[b];
 
       bdc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (push_possible || bank_count[b] > 2'(e + 1)),
         .test_enable (scan_en),
         .clk_gated   (clk_entry)
       );
@@ -421,7 +442,7 @@ module bdc_mask
         if (take_push) begin
           address <= push_address;
           data <= push_data;
-        end else begin
+        end else if (take_next) begin
           address <= bank_address[(e + 1) % BANK_DEPTH][b];
           data <= bank_data[(e + 1) % BANK_DEPTH][b];
         end

@@ -9,28 +9,42 @@ module bdc_slot_queue #(
   input  logic [WIDTH-1:0]       push_first,
   input  logic [WIDTH-1:0]       push_second,
   input  logic                   pop,
+  output logic                   head_valid,
   output logic [WIDTH-1:0]       head,
   output logic [$clog2(DEPTH):0] count
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH) + 1;
 
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] second_pointer;
+  logic [POINTER_BITS-1:0] next_pointer;
   logic [WIDTH-1:0]        entries [DEPTH];
+  logic [COUNT_BITS-1:0]   count_pushed;
 
   assign second_pointer = write_pointer + 1'b1;
+  assign next_pointer = read_pointer + 1'b1;
+  assign count_pushed = count + COUNT_BITS'(push_count);
 
+  // pop comes late from the issue decision, so it only selects
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
+      head_valid <= 1'b0;
     end else begin
-      read_pointer <= read_pointer + POINTER_BITS'(pop);
       write_pointer <= write_pointer + POINTER_BITS'(push_count);
-      count <= count + ($clog2(DEPTH)+1)'(push_count) - ($clog2(DEPTH)+1)'(pop);
+      if (pop) begin
+        read_pointer <= next_pointer;
+        count <= count_pushed - 1'b1;
+        head_valid <= count_pushed > COUNT_BITS'(1);
+      end else begin
+        count <= count_pushed;
+        head_valid <= count_pushed != '0;
+      end
     end
   end
 
@@ -57,6 +71,16 @@ module bdc_slot_queue #(
     end
   end
 
-  assign head = entries[read_pointer];
+  // head register, a copy of the oldest entry
+  logic [WIDTH-1:0] head_stay;
+  logic [WIDTH-1:0] head_after_pop;
+
+  assign head_stay = count == '0 ? push_first : head;
+
+  assign head_after_pop = count > COUNT_BITS'(1) ? entries[next_pointer] : push_first;
+
+  always_ff @(posedge clk) begin
+    head <= pop ? head_after_pop : head_stay;
+  end
 
 endmodule

@@ -37,7 +37,7 @@ module bdc_top
   );
 
   // ingress
-  logic [SEQUENCE_BITS-1:0] word_count;
+  logic [SEQUENCE_BITS-1:0] arrival_boundary;
   logic [SEQUENCE_BITS-1:0] apply_sequence;
   logic [1:0]               apply_block;
   logic                     head_valid;
@@ -45,6 +45,8 @@ module bdc_top
   logic [31:0]              head_wavelet0;
   logic [31:0]              head_wavelet1;
   logic [SEQUENCE_BITS-1:0] head_boundary;
+  logic [1:0][15:0]         head_word_select;
+  logic [1:0][63:0]         head_bit_select;
   logic                     head_done;
   logic                     head_consumed;
   logic                     queues_empty;
@@ -72,7 +74,7 @@ module bdc_top
     .gin_valid            (gin_valid),
     .gin_data             (gin_data),
     .gin_ready            (gin_ready),
-    .word_count           (word_count),
+    .arrival_boundary     (arrival_boundary),
     .apply_sequence       (apply_sequence),
     .apply_block          (apply_block),
     .head_valid           (head_valid),
@@ -80,6 +82,8 @@ module bdc_top
     .head_wavelet0        (head_wavelet0),
     .head_wavelet1        (head_wavelet1),
     .head_boundary        (head_boundary),
+    .head_word_select     (head_word_select),
+    .head_bit_select      (head_bit_select),
     .head_done            (head_done),
     .head_consumed        (head_consumed),
     .queues_empty         (queues_empty),
@@ -135,7 +139,7 @@ module bdc_top
     .pointer_load_valid   (pointer_load_valid),
     .pointer_load_value   (pointer_load_value),
     .pointer_loaded       (pointer_loaded),
-    .word_count           (word_count),
+    .arrival_boundary     (arrival_boundary),
     .apply_sequence       (apply_sequence),
     .apply_block          (apply_block),
     .head_valid           (head_valid),
@@ -143,6 +147,8 @@ module bdc_top
     .head_wavelet0        (head_wavelet0),
     .head_wavelet1        (head_wavelet1),
     .head_boundary        (head_boundary),
+    .head_word_select     (head_word_select),
+    .head_bit_select      (head_bit_select),
     .head_done            (head_done),
     .head_consumed        (head_consumed),
     .decision_write       (decision_write),
@@ -158,6 +164,7 @@ module bdc_top
 
   // compactor
   logic [SLOTS-1:0]       queue_pop;
+  logic [SLOTS-1:0]       queue_valid;
   logic [SLOTS-1:0]       head_marker;
   logic [SLOTS-1:0][7:0]  head_neuron;
   logic [SLOTS-1:0][15:0] head_delta;
@@ -178,6 +185,7 @@ module bdc_top
     .decision_delta0  (decision_delta0),
     .decision_delta1  (decision_delta1),
     .queue_pop        (queue_pop),
+    .queue_valid      (queue_valid),
     .head_marker      (head_marker),
     .head_neuron      (head_neuron),
     .head_delta       (head_delta),
@@ -200,7 +208,7 @@ module bdc_top
   bdc_issue u_issue (
     .clk                (clk),
     .rst_n              (rst_top_n),
-    .queue_count        (queue_count),
+    .queue_valid        (queue_valid),
     .head_marker        (head_marker),
     .head_neuron        (head_neuron),
     .head_delta         (head_delta),
