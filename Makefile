@@ -60,3 +60,4 @@ clean:
 	rm -rf build/$(LEVEL)/*.stamp build/$(LEVEL)/*.odb build/$(LEVEL)/*.def build/$(LEVEL)/synth.v
 
 FORCE:
+include flow/bdc_top/top.mk

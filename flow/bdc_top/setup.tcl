@@ -1,0 +1,26 @@
+set top bdc_top
+set macros {fakeram_256x64}
+set blocks {bdc_tile}
+
+# floorplan
+set core_margin 2.16
+set aspect 1.5
+set tile_channel 6.0
+# mirrored pairs face their pins across this channel, reached on M5 and above
+set pin_channel 2.88
+set macro_halo 1.08
+# rows beside a macro narrower than this get no tap
+set row_min_width 14.0
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set top_chains 16
+# the plan's chain length, under the limit of 500
+set chain_limit 450
+
+# placement: the top's own cells at 63% wherever they sit
+set utilization 0.63
+set place_density 0.63

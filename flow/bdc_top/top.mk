@@ -1,0 +1,39 @@
+# the tile's abstract and timing views, and the top's layout stages, which read them
+
+TILE_VIEWS := build/bdc_tile/views/bdc_tile.lef $(foreach corner,ss tt ff,build/bdc_tile/views/bdc_tile_$(corner).lib)
+
+.PHONY: views top-report
+
+views: $(TILE_VIEWS)
+
+# one session a corner, so that each view carries only its own corner's delays
+build/bdc_tile/views/bdc_tile_%.lib: build/bdc_tile/placed.odb flow/bdc_tile/views.tcl constraints/bdc_tile.func.sdc
+	@mkdir -p $(@D) build/bdc_tile/logs
+	CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_splash -threads $(THREADS) flow/bdc_tile/views.tcl \
+		>build/bdc_tile/logs/views_$*.log 2>&1
+
+build/bdc_tile/views/bdc_tile.lef: build/bdc_tile/views/bdc_tile_ss.lib
+
+top_stage = LEVEL=bdc_top PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_splash -threads $(THREADS) \
+	flow/bdc_top/stage_$(1).tcl >build/bdc_top/logs/$(1).log 2>&1
+
+build/bdc_top/floorplan.stamp: build/bdc_tile/views/bdc_tile.lef build/bdc_tile/views/bdc_tile_ss.lib
+
+build/bdc_top/floorplan.odb: build/bdc_top/floorplan.stamp
+	$(call top_stage,floorplan)
+	@cat build/bdc_top/reports/floorplan_utilization.txt
+
+build/bdc_top/placed.odb: build/bdc_top/placed.stamp
+	$(call top_stage,place)
+	@cat build/bdc_top/reports/placed_summary.txt build/bdc_top/reports/placed_utilization.txt
+
+# worst paths with their geometry, and a picture of the placed top
+top-report: build/bdc_top/reports/placed_paths.txt build/bdc_top/reports/placed.png
+
+build/bdc_top/reports/placed_paths.txt: build/bdc_top/placed.odb flow/bdc_top/stage_timing.tcl
+	$(call top_stage,timing)
+	@cat build/bdc_top/reports/placed_timing.txt
+
+build/bdc_top/reports/placed.png: build/bdc_top/placed.odb flow/bdc_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=placed PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash flow/bdc_top/picture.tcl \
+		>build/bdc_top/logs/picture.log 2>&1
