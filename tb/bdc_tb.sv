@@ -270,9 +270,11 @@ module bdc_tb;
   task automatic tick();
     @(posedge clk);
     cycle++;
+    // the watchdog ends the run here, because finish_run waits on this task
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
-      finish_run();
+      $display("BENCH FAIL");
+      $finish;
     end
     #(period_ns / 4.0);
     drive();
