@@ -55,13 +55,15 @@
       "+test=misuse",
       "+test=drains",
       "+test=maskrace",
-      "+test=spacing"
+      "+test=spacing",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bdc_model_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "bdc_tile"
   ],
   "platform": "asap7",
   "flow": {

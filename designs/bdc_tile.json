@@ -55,7 +55,8 @@
       "+test=misuse",
       "+test=drains",
       "+test=maskrace",
-      "+test=spacing"
+      "+test=spacing",
+      "+test=backpressure"
     ],
     "instance": "dut.u_tile_0"
   },

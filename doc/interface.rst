@@ -173,13 +173,14 @@ Event                                       Cycle
 ``gin_ready``, ``mask_ready`` low           from *r* + 2
 ``gout_valid`` low                          from *r* + 2
 Transfers lost with the state               those accepted in cycles *r* and *r* + 1
-``gin_ready``, ``mask_ready`` high again    *u* + 4 at the earliest
+``gin_ready``, ``mask_ready`` high again    *u* + 4
 ==========================================  ====================================================
 
 ``rst_n`` must stay low for at least 4 cycles. Reset clears the slot queues, the drain order, the drain
 credits, the mask lines and the mask write buffer, the mask write pointer, the staging register, the egress
 and the gradient-out register, and leaves every accumulator empty (+0). It leaves the contents of the mask
-and weight memories as they are. In scan shift ``rst_n`` is held high.
+and weight memories as they are, but a mask word still in the write buffer, or a configuration beat still
+waiting at the ingress, when the reset takes effect is lost. In scan shift ``rst_n`` is held high.
 
 Scan
 ----
