@@ -1,5 +1,5 @@
 `ifndef BDC_LANES
-`define BDC_LANES 8
+`define BDC_LANES 9
 `endif
 
 package bdc_pkg;
@@ -17,7 +17,7 @@ package bdc_pkg;
 
   // scan
   localparam int TILE_CHAINS = 10;
-  localparam int TOP_CHAINS = 16;
+  localparam int TOP_CHAINS = 24;
   localparam int SCAN_CHAINS = TOP_CHAINS + TILES * TILE_CHAINS;
 
   // gin beat types

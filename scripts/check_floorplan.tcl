@@ -152,7 +152,8 @@ if {$level eq "bdc_tile"} {
     fail [format "tile utilization %.1f%%" [expr {100 * $utilization}]]
   }
 } else {
-  set free_area [expr {$core_area - $macro_area}]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  set free_area [expr {$die_area - $macro_area}]
   puts [format "figure top_free_area_utilization_pct %.1f" [expr {100 * $cell_area / $free_area}]]
 }
 
@@ -184,13 +185,15 @@ if {$level eq "bdc_top"} {
     fail "[llength $tiles] tiles in [llength $rows] rows and [llength $columns] columns"
   }
   set tile_box [[lindex $tiles 0] getBBox]
+  set tile_width [expr {[$tile_box xMax] - [$tile_box xMin]}]
+  set tile_height [expr {[$tile_box yMax] - [$tile_box yMin]}]
   set widest 0
   for {set i 1} {$i < [llength $columns]} {incr i} {
-    set gap [expr {[lindex $columns $i] - [lindex $columns [expr {$i - 1}]] - [$tile_box dx]}]
+    set gap [expr {[lindex $columns $i] - [lindex $columns [expr {$i - 1}]] - $tile_width}]
     set widest [expr {max($widest, $gap)}]
   }
   for {set i 1} {$i < [llength $rows]} {incr i} {
-    set gap [expr {[lindex $rows $i] - [lindex $rows [expr {$i - 1}]] - [$tile_box dy]}]
+    set gap [expr {[lindex $rows $i] - [lindex $rows [expr {$i - 1}]] - $tile_height}]
     set widest [expr {max($widest, $gap)}]
   }
   if {[um $widest] <= 12.0} {

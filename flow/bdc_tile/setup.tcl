@@ -3,8 +3,9 @@ set macros {}
 
 # floorplan
 set utilization 0.70
-# four tile columns share the die's 375 um width with 6 um channels, so a tile is 88 um wide
-set die_width 88.128
+# a tile about 73 um wide gives the smallest 1.5:1 die, with the two macro rows, the band at 63%
+# and the two tile rows stacked (derived in the specification, Floorplan)
+set die_width 73.008
 set core_margin 1.08
 set pin_layer M5
 set signal_layers M2-M6

@@ -17,7 +17,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # scan
-set top_chains 16
+set top_chains 24
 # the plan's chain length, under the limit of 500
 set chain_limit 450
 
