@@ -25,15 +25,15 @@ mask_valid      in     1            mask word present
 mask_data       in     64           mask word
 mask_ready      out    1            mask word accepted when high
 scan_en         in     1            scan shift enable
-scan_in         in     96           one bit for each scan chain
-scan_out        out    96           one bit for each scan chain
+scan_in         in     104          one bit for each scan chain
+scan_out        out    104          one bit for each scan chain
 ==============  =====  ===========  =========================================================
 
 A transfer takes place in a cycle in which valid and ready are both high. Every functional input is
 registered next to its pin and every functional output leaves from a register next to its pin, so a
 ready depends only on state. A sender may raise valid at any time and may drop it without a transfer.
-The scan widths hold at ``LANES`` = 8 and for every other value of ``LANES``: the top has 16 chains of
-its own (chains 0 to 15) and each tile has 10 (tile *t* uses chains 16 + 10 *t* to 25 + 10 *t*).
+The top has 24 scan chains of its own (chains 0 to 23) and each tile has 10 (tile *t* uses chains
+24 + 10 *t* to 33 + 10 *t*), whatever the value of ``LANES``.
 
 Gradient in
 -----------
@@ -94,9 +94,26 @@ Gradient out
 
 A ``gout_data`` beat carries eight BF16 sums, sum *m* in bits 16 *m* + 15 to 16 *m*. A drain is the
 slot's ``8 * LANES`` sums in input-neuron order, eight to a beat, so it takes ``LANES`` beats: beat *j*
-carries neurons 8 *j* to 8 *j* + 7 (at ``LANES`` = 8, beat *j* is tile *j*'s lanes). Drains leave in the
+carries neurons 8 *j* to 8 *j* + 7, so at ``LANES`` = 9 a drain is nine beats. Drains leave in the
 order in which their end-of-sample beats were accepted, and the beats of one drain are consecutive.
 ``gout_valid`` stays high with the same data until the beat is taken.
+
+Latency
+-------
+
+With no contention and ``gout_ready`` high, these latencies hold. A delta reaches its accumulator 12
+cycles after it is accepted, 13 after a mask line miss, and 16 for the second survivor of a beat that
+opens a sample with two deltas of one slot. The specification's limit is 18.
+
+===============================================================  ===========================
+From the accepted end-of-sample beat to the first gout beat      Cycles
+===============================================================  ===========================
+slot idle                                                        12
+a surviving delta of the slot accepted in the cycle before       14
+a beat opening the sample with two survivors, the cycle before   18
+===============================================================  ===========================
+
+The remaining beats of a drain follow in consecutive cycles.
 
 Arithmetic
 ----------

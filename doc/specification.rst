@@ -15,17 +15,16 @@ Levels
 ============  ==============  =========  =====================================================
 Level         Module          Copies     Contents
 ============  ==============  =========  =====================================================
-bdc_top       ``bdc_top``     1          front end, 20 SRAM macros, feeders, egress, eight tiles
+bdc_top       ``bdc_top``     1          front end, 22 SRAM macros, feeders, egress, eight tiles
 bdc_tile      ``bdc_tile``    8          ``LANES`` lanes with their accumulators
 ============  ==============  =========  =====================================================
 
 The tiles are ``u_tile_0`` to ``u_tile_7``. Tiles 0 to 3 form the north row from west to east and tiles
 4 to 7 the south row, so tile column *c* holds tiles *c* and *c* + 4. ``LANES`` is the sizing parameter
-(range 4 to 9, set to 8) and is a constant of the design package, so the tile is instantiated without a
-parameter override. Tile *t* owns input neurons ``LANES * t`` to ``LANES * t + LANES - 1``. At ``LANES`` =
-8 it reads exactly weight banks 2 *t* and 2 *t* + 1, and the block has 20 macros. Another value changes
-the number of weight banks (``2 * LANES``), the feed slices and the egress packing, and the floorplan is
-derived again.
+(range 4 to 9, set to 9 from the first synthesis) and is a constant of the design package, so the tile is instantiated without a
+parameter override. Tile *t* owns input neurons ``LANES * t`` to ``LANES * t + LANES - 1``, wherever they lie
+in the weight banks. The number of weight banks (``2 * LANES``), the feed slices and the egress packing
+follow ``LANES``, and the floorplan is derived from it.
 
 Modes are ``func`` (clk at 892.8 ps) and ``shift`` (scan shift, clk at 5 ns).
 
@@ -153,25 +152,63 @@ drain_valid, drain_data      out         357 ps (40%)
 scan_in, scan_out            in, out     100 ps
 ===========================  ==========  =============
 
+Sizing
+------
+
+``LANES`` was set from the first synthesis of the tile at the slow corner, with the same RTL at each
+value:
+
+=======  ======  =====  ==========
+LANES    cells   flops  area (um2)
+=======  ======  =====  ==========
+4        6,752   1,273  946
+8        13,520  2,509  1,880
+9        15,064  2,818  2,101
+=======  ======  =====  ==========
+
+Each lane adds about 1,544 cells to a fixed part of about 1,170, so the estimate of 38,000 cells a tile
+would need about 24 lanes. The range allows at most 9, which comes nearest, so ``LANES`` is 9. The block
+then has 18 weight banks and 22 macros, a tile's slice is 144 bits (neurons 9 *t* to 9 *t* + 8, which
+span three banks), and a drain takes nine beats. The top's own logic synthesizes to about 28,500 cells
+(8,425 flops) against its estimate of 32,000.
+
 Floorplan
 ---------
 
-The outline is 1.5:1. The 20 macros (16.72 by 42 um) stand in one row along the north edge, unrotated, in
-mirrored pairs whose pin edges face a narrow channel, since every macro pin is on its west edge on M4 and
-is reached on M5 to M7 over the macros. The four mask banks form the west end of the row, and the four
-weight banks of tiles *t* and *t* + 4 stand above tile column *t*. Below the row runs the top's logic band,
-with the front end (ingress, mask logic, compactor, queues, issue, egress, reset) at its west end and the
-feeders along it. The tile array (two rows of four) fills the south part.
+The outline is 1.5:1. The 22 macros (16.72 by 42 um) stand in two rows of 11 along the north edge,
+unrotated, in mirrored pairs whose pin edges face a 2.88 um channel, since every macro pin is on its west
+edge on M4 and is reached on M5 and above over the macros. The four mask banks form the west end of the
+rows. Each pair of weight banks stands above the tile column whose tiles read it, the north tiles' banks in
+the upper row and the south tiles' in the lower row. Below the rows runs the top's logic band, with the
+front end (ingress, mask logic, compactor, queues, issue, egress, reset) at its west end and the feeders
+along it. The tile array (two rows of four, 6 um channels) fills the south part and is flush with the
+east edge.
 
-The macro row sets the width: ten mirrored pairs of 2 x 16.72 um with a 3 um pin channel each, and a
-small gap between pairs, give about 370 um, so the die is about 375 um wide and 250 um high. Each tile is
-sized at 70% utilization from its scan-mapped netlist. The tiles' final outline, the band height and the
-top's utilization are taken from the measured cell areas and recorded in the run records.
+The plan put the macros in one row that set the die's width. The measured tiles are far smaller than
+the plan's estimate, so the row would be wider than the tile array and the 1.5:1 rule would then leave
+most of the die empty. The floorplan script derives both outlines from the measured areas and keeps the
+smaller:
+
+=================  ===============  ================  ================
+Outline            macro row width  stacked height    die
+=================  ===============  ================  ================
+one row of 22      421.1 um         170.2 um          427.7 x 285.1 um
+two rows of 11     212.0 um         219.0 um          330.5 x 220.3 um
+=================  ===============  ================  ================
+
+Each tile is sized at 70% utilization from its scan-mapped netlist (2,307 um2 of cells at ``LANES`` = 9),
+which gives a core of 3,295 um2. A tile width of about 73 um gives the smallest 1.5:1 die once the two
+macro rows (86 um with their spacing), the band and the tile rows are stacked, because a wider tile
+widens the array past the die and a narrower one raises the stack. The tile is therefore 73.0 um wide
+and 48.9 um high. The band holds the top's own cells at a placement density of 63%. The die's height,
+fixed by the 1.5:1 rule, leaves the band taller than those cells need, so the top's own cells fill about
+48% of the band and about 21% of the whole free area of the die (die less macros and tiles). Both
+figures come from the placed top and are reported by the floorplan check.
 
 Router pins and ``rst_n`` are on the west edge within the band, mask pins on the north edge above the
-mask banks, ``clk`` at the middle of the north edge, scan pins on the south and east edges, and each
-tile's pins on its north edge. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the
-core's power grid.
+mask banks, ``clk`` at the middle of the north edge, and scan pins on the south and east edges. Each
+tile's pins are on its north edge, above the lanes that use them. Tiles route on M1 to M6 and the top on
+M1 to M7. M8 and M9 carry the core's power grid.
 
 Clock
 -----
