@@ -228,7 +228,7 @@ Scan
 Full scan with fine clock gating. Scan flops replace plain ones after the floorplan, and chains are
 stitched by placement after global placement, at most 450 flops each against the specification's limit
 of 500. Each tile has 10 chains on its own ports, which the top passes to its scan ports, and the top's
-flops form 16 chains of their own. Each clock gate's test enable is ``scan_en``. In shift mode
+flops form 24 chains of their own. Each clock gate's test enable is ``scan_en``. In shift mode
 ``scan_en`` is 1 and ``rst_n`` is inactive.
 
 Power grid
