@@ -11,16 +11,17 @@ RTL_bdc_top := $(call design_files,design.json)
 BLOCKS_bdc_tile :=
 BLOCKS_bdc_top := bdc_tile
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_LIB := $(filter-out flow/lib/netlist.tcl,$(wildcard flow/lib/*.tcl))
 LEVEL_FILES = $(wildcard flow/$(1)/*.tcl)
 
-.PHONY: synth floorplan place early clean FORCE
+.PHONY: synth floorplan place netlist early clean FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/floorplan.odb
 place: build/$(LEVEL)/placed.odb
+netlist: build/$(LEVEL)/placed.v
 
 # A stage reruns when the content of its inputs changes: each stamp holds a hash of them,
 # and is rewritten only when that hash differs.
@@ -52,12 +53,15 @@ build/%/placed.odb: build/%/placed.stamp
 	$(call layout,$*,place)
 	@cat build/$*/reports/placed_summary.txt
 
+build/%/placed.v: build/%/placed.odb flow/lib/netlist.tcl
+	$(call layout,$*,netlist)
+
 # constraints and taps of the placed layout against the sign-off limits
 early: build/$(LEVEL)/placed.odb
 	signoff run signoff/$(LEVEL).toml --early build/$(LEVEL)/placed.def
 
 clean:
-	rm -rf build/$(LEVEL)/*.stamp build/$(LEVEL)/*.odb build/$(LEVEL)/*.def build/$(LEVEL)/synth.v
+	rm -rf build/$(LEVEL)/*.stamp build/$(LEVEL)/*.odb build/$(LEVEL)/*.def build/$(LEVEL)/*.v
 
 FORCE:
 include flow/bdc_top/top.mk
