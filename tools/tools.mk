@@ -17,3 +17,5 @@ layout = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 # what each tool run depends on besides its files
 SYNTH_SETTINGS := $(shell $(SYNTH) --version)
 PNR_SETTINGS := $(shell $(PNR) --version) threads $(THREADS)
+
+include tools/sim.mk
