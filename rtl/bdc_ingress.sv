@@ -24,8 +24,8 @@ module bdc_ingress
   output logic [31:0]                   head_wavelet0,
   output logic [31:0]                   head_wavelet1,
   output logic [SEQUENCE_BITS-1:0]      head_boundary,
-  output logic [1:0][15:0]              head_word_select,
-  output logic [1:0][63:0]              head_bit_select,
+  output logic [1:0][3:0]               head_word_select,
+  output logic [1:0][3:0][63:0]         head_bit_select,
   input  logic                          head_done,
   output logic                          head_consumed,
 
@@ -98,7 +98,9 @@ module bdc_ingress
     end
   end
 
-  // next head and its lookup selects, decoded ahead of the register
+  // next head and its lookup selects, decoded ahead of the register. The bit
+  // select has one copy for each mask line, zero but for the wavelet's own
+  // line, so that each copy drives only the four words of its line
   logic [65:0]              next_data;
   logic [SEQUENCE_BITS-1:0] next_boundary;
 
@@ -110,8 +112,10 @@ module bdc_ingress
       head_data <= next_data;
       head_boundary <= next_boundary;
       for (int w = 0; w < 2; w++) begin
-        head_word_select[w] <= 16'd1 << {next_data[32*w+25 -: 2], next_data[32*w+17 -: 2]};
-        head_bit_select[w] <= 64'd1 << next_data[32*w+23 -: 6];
+        head_word_select[w] <= 4'd1 << next_data[32*w+17 -: 2];
+        for (int l = 0; l < 4; l++) begin
+          head_bit_select[w][l] <= next_data[32*w+25 -: 2] == 2'(l) ? 64'd1 << next_data[32*w+23 -: 6] : 64'd0;
+        end
       end
     end
   end

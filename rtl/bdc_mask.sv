@@ -30,8 +30,8 @@ module bdc_mask
   input  logic [31:0]              head_wavelet0,
   input  logic [31:0]              head_wavelet1,
   input  logic [SEQUENCE_BITS-1:0] head_boundary,
-  input  logic [1:0][15:0]         head_word_select,
-  input  logic [1:0][63:0]         head_bit_select,
+  input  logic [1:0][3:0]          head_word_select,
+  input  logic [1:0][3:0][63:0]    head_bit_select,
   output logic                     head_done,
   input  logic                     head_consumed,
 
@@ -236,10 +236,13 @@ module bdc_mask
   // waiting writes to the filled sample go over the bank data, newest first.
   // the choice is made when the fill starts: no write retires then, and none
   // is applied, because every waiting word is newer than the head
-  logic [MASK_BANKS-1:0][BANK_DEPTH-1:0] merge_match;
-  logic [MASK_BANKS-1:0][BANK_DEPTH-1:0] merge_select;
-  logic [1:0][3:0]                       fill_bank_select;
-  logic [1:0][63:0]                      fill_bit_select;
+  logic [MASK_BANKS-1:0][BANK_DEPTH-1:0]      merge_match;
+  logic [MASK_BANKS-1:0][BANK_DEPTH-1:0]      merge_select;
+  logic [1:0][3:0]                            fill_bank_select;
+  logic [1:0][63:0]                           head_any_bit;
+  logic [1:0][63:0]                           fill_bit_select;
+  logic [1:0][MASK_BANKS-1:0][BANK_DEPTH-1:0] entry_bit;
+  logic [1:0][MASK_BANKS-1:0][BANK_DEPTH-1:0] fill_entry_bit;
 
   always_comb begin
     for (int b = 0; b < MASK_BANKS; b++) begin
@@ -254,12 +257,26 @@ module bdc_mask
     end
   end
 
+  // the waiting entries hold still from the launch to the fill, so their bits
+  // at the wavelets' positions are taken at the launch, off the fill's path
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      head_any_bit[w] = head_bit_select[w][0] | head_bit_select[w][1] | head_bit_select[w][2] | head_bit_select[w][3];
+      for (int b = 0; b < MASK_BANKS; b++) begin
+        for (int e = 0; e < BANK_DEPTH; e++) begin
+          entry_bit[w][b][e] = |(bank_data[e][b] & head_any_bit[w]);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fill_launch) begin
       merge_select <= merge_match;
       for (int w = 0; w < 2; w++) begin
         fill_bank_select[w] <= 4'd1 << (neuron[w][1:0] + launch_sample[1:0]);
-        fill_bit_select[w] <= head_bit_select[w];
+        fill_bit_select[w] <= head_any_bit[w];
+        fill_entry_bit[w] <= entry_bit[w];
       end
     end
   end
@@ -287,6 +304,7 @@ module bdc_mask
   logic [1:0] line_bit;
   logic [1:0] fill_bit;
   logic [1:0] survive;
+  logic       bank_bit;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -296,11 +314,17 @@ module bdc_mask
       fill_bit[w] = 1'b0;
       for (int l = 0; l < 4; l++) begin
         for (int k = 0; k < 4; k++) begin
-          line_bit[w] = line_bit[w] || (head_word_select[w][4*l + k] && |(line_word[l][k] & head_bit_select[w]));
+          line_bit[w] = line_bit[w] || (head_word_select[w][k] && |(line_word[l][k] & head_bit_select[w][l]));
         end
       end
       for (int b = 0; b < MASK_BANKS; b++) begin
-        fill_bit[w] = fill_bit[w] || (fill_bank_select[w][b] && |(bank_merged[b] & fill_bit_select[w]));
+        bank_bit = |(bank_read[b] & fill_bit_select[w]);
+        for (int e = 0; e < BANK_DEPTH; e++) begin
+          if (merge_select[b][e]) begin
+            bank_bit = fill_entry_bit[w][b][e];
+          end
+        end
+        fill_bit[w] = fill_bit[w] || (fill_bank_select[w][b] && bank_bit);
       end
       from_fill[w] = undecided[w] && fill_active && sample[w] == fill_sample;
       from_line[w] = undecided[w] && !fill_active && line_hit[w];

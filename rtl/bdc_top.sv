@@ -45,8 +45,8 @@ module bdc_top
   logic [31:0]              head_wavelet0;
   logic [31:0]              head_wavelet1;
   logic [SEQUENCE_BITS-1:0] head_boundary;
-  logic [1:0][15:0]         head_word_select;
-  logic [1:0][63:0]         head_bit_select;
+  logic [1:0][3:0]          head_word_select;
+  logic [1:0][3:0][63:0]    head_bit_select;
   logic                     head_done;
   logic                     head_consumed;
   logic                     queues_empty;
