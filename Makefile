@@ -65,3 +65,4 @@ clean:
 
 FORCE:
 include flow/bdc_top/top.mk
+include tests/tests.mk
