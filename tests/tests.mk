@@ -1,10 +1,11 @@
-# scan shift simulations of the placed netlists
+# scan shift and reset simulations of the placed netlists and the RTL
 
-.PHONY: scan-sim scan-sim-fault
+.PHONY: scan-sim scan-sim-fault reset-sim reset-sim-netlist reset-sim-fault
 
 KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
 	SIMPLE_RVT_TT_201020,$(KIT_VERILOG)/asap7sc7p5t_$(group).v) $(KIT_VERILOG)/empty.v
+ICG_MODEL := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The kit has cell models in RVT only, so the simulation copy of a netlist names each LVT and
 # SLVT cell by its RVT twin, which has the same function.
@@ -39,3 +40,23 @@ scan-sim-fault: build/bdc_tile/sim/chains.txt build/bdc_tile/sim/broken.v
 	fi
 	@grep -q 'scan shift: [0-9]* mismatches' build/bdc_tile/sim/scan_fault.log
 	@echo "scan-sim-fault: the cut chain was caught"
+
+reset-sim:
+	$(call reset_sim,$(RTL_bdc_top) tb/fakeram_256x64.sv,build/bdc_top/sim/reset_rtl.log)
+
+reset-sim-netlist: $(SIM_NETLISTS_bdc_top)
+	$(call reset_netlist_sim,$(SIM_MODELS_bdc_top) $(SIM_NETLISTS_bdc_top),build/bdc_top/sim/reset_netlist.log)
+
+# the RTL with the reset of the egress output register taken out, in a scratch copy
+build/bdc_top/sim/fault_rtl/rtl: $(RTL_bdc_top) tests/reset/egress_valid_no_reset.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $@
+	patch -d $(@D) -p1 <tests/reset/egress_valid_no_reset.patch
+
+# passes only if the reset check finds the unknown gout_valid
+reset-sim-fault: build/bdc_top/sim/fault_rtl/rtl
+	@if $(call reset_sim,$(addprefix build/bdc_top/sim/fault_rtl/,$(RTL_bdc_top)) tb/fakeram_256x64.sv,build/bdc_top/sim/reset_fault.log); then \
+		echo "reset-sim-fault: the missing reset passed"; exit 1; \
+	fi
+	@grep -q 'gout_valid [1-9]' build/bdc_top/sim/reset_fault.log
+	@echo "reset-sim-fault: the missing reset was caught"
