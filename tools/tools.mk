@@ -19,3 +19,4 @@ SYNTH_SETTINGS := $(shell $(SYNTH) --version)
 PNR_SETTINGS := $(shell $(PNR) --version) threads $(THREADS)
 
 include tools/sim.mk
+include tools/equivalence.mk
