@@ -14,7 +14,7 @@ BLOCKS_bdc_top := bdc_tile
 FLOW_LIB := $(filter-out flow/lib/netlist.tcl,$(wildcard flow/lib/*.tcl))
 LEVEL_FILES = $(wildcard flow/$(1)/*.tcl)
 
-.PHONY: synth floorplan place netlist early clean FORCE
+.PHONY: synth floorplan place netlist equivalence early clean FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
@@ -55,6 +55,10 @@ build/%/placed.odb: build/%/placed.stamp
 
 build/%/placed.v: build/%/placed.odb flow/lib/netlist.tcl
 	$(call layout,$*,netlist)
+
+# the placed netlist against the RTL
+equivalence: build/$(LEVEL)/placed.v
+	$(call equivalence,$(LEVEL))
 
 # constraints and taps of the placed layout against the sign-off limits
 early: build/$(LEVEL)/placed.odb

@@ -14,6 +14,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `tile_place_vt`_              placement     +7.8       0.0         +4.5       0.100       n/a    2122, 72.5%
 `tile_place_1`_               placement     +1.6       0.0         +14.3      0.100       n/a    2123, 72.6%
 `tile_early_1`_               early check   n/a        n/a         n/a        n/a         n/a    n/a
+`tile_equivalence_1`_         equivalence   n/a        n/a         n/a        n/a         n/a    n/a
 `top_place_1`_                placement     +30.6      0.0         +27.4      0.099       n/a    5573, 17.1% of band
 `top_early_1`_                early check   n/a        n/a         n/a        n/a         n/a    n/a
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
@@ -23,5 +24,6 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _tile_place_vt: tile_place_vt.rst
 .. _tile_place_1: tile_place_1.rst
 .. _tile_early_1: tile_early_1.rst
+.. _tile_equivalence_1: tile_equivalence_1.rst
 .. _top_place_1: top_place_1.rst
 .. _top_early_1: top_early_1.rst
