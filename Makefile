@@ -14,7 +14,7 @@ BLOCKS_bdc_top := bdc_tile
 FLOW_LIB := $(filter-out flow/lib/netlist.tcl,$(wildcard flow/lib/*.tcl))
 LEVEL_FILES = $(wildcard flow/$(1)/*.tcl)
 
-.PHONY: synth floorplan place netlist equivalence early clean FORCE
+.PHONY: synth floorplan place netlist equivalence early model-check check-floorplan check-floorplan-fault ci clean FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
@@ -63,6 +63,33 @@ equivalence: build/$(LEVEL)/placed.v
 # constraints and taps of the placed layout against the sign-off limits
 early: build/$(LEVEL)/placed.odb
 	signoff run signoff/$(LEVEL).toml --early build/$(LEVEL)/placed.def
+
+# landing checks
+model-check:
+	python3 model/check_arith.py
+
+check_floorplan = LEVEL=$(1) DEF=$(2) SETUP=flow/$(1)/setup.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(if $(BLOCKS_$(1)),TILE_LEF=build/bdc_tile/views/bdc_tile.lef) \
+	openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: build/$(LEVEL)/placed.odb
+	$(call check_floorplan,$(LEVEL),build/$(LEVEL)/placed.def)
+
+# the check has to catch a tile pin moved to the south edge
+check-floorplan-fault: build/bdc_tile/placed.odb
+	@mkdir -p build/ci/fault
+	cp build/bdc_tile/placed.def build/ci/fault/placed.def
+	python3 scripts/move_pin_south.py build/ci/fault/placed.def feed_valid
+	@$(call check_floorplan,bdc_tile,build/ci/fault/placed.def) >build/ci/fault/check.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|pass) ' build/ci/fault/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL pin ' build/ci/fault/check.log; then \
+		echo "check-floorplan-fault: the moved pin was caught"; \
+	else \
+		echo "check-floorplan-fault: the moved pin was not caught (exit $$status)"; exit 1; \
+	fi
+
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf build/$(LEVEL)/*.stamp build/$(LEVEL)/*.odb build/$(LEVEL)/*.def build/$(LEVEL)/*.v
