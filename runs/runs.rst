@@ -17,6 +17,8 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `tile_equivalence_1`_         equivalence   n/a        n/a         n/a        n/a         n/a    n/a
 `top_place_1`_                placement     +30.6      0.0         +27.4      0.099       n/a    5573, 17.1% of band
 `top_early_1`_                early check   n/a        n/a         n/a        n/a         n/a    n/a
+`scan_shift_1`_               scan sim      n/a        n/a         n/a        n/a         n/a    n/a
+`reset_x_1`_                  reset sim     n/a        n/a         n/a        n/a         n/a    n/a
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -27,3 +29,5 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _tile_equivalence_1: tile_equivalence_1.rst
 .. _top_place_1: top_place_1.rst
 .. _top_early_1: top_early_1.rst
+.. _scan_shift_1: scan_shift_1.rst
+.. _reset_x_1: reset_x_1.rst
