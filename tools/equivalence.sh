@@ -35,6 +35,14 @@ gatesyn ref --top "$level" "${options[@]}" --remove-port scan_out \
 python3 scripts/remove_ports.py --top "$level" --port scan_out "$netlist" "$work/inputs/netlist.v"
 cp -r "${STAGES:-build/$level/synth_stages}" "$work/inputs/stages"
 
+# Where the RTL leaves a value open (an x, an undriven net, a full or parallel case), the
+# netlist may take any value there, so such a reference is compared with x as a don't-care.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/inputs/reference.findings"; then
+  golden_x=dont_care
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/inputs/reference.findings" | sed 's/^/open in the RTL: /'
+fi
+
 quoted() {
   local list=
   for item in "$@"; do
@@ -51,7 +59,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: $(quoted "${libs[@]}")
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: $(quoted $CLOCKS)
 constants: {scan_en: 0}
