@@ -43,6 +43,24 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/inputs/reference.fin
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/inputs/reference.findings" | sed 's/^/open in the RTL: /'
 fi
 
+# Synthesis reads a hardened block by its slow view once that exists, and its stages then name
+# the block as a library cell: the job reads the same view, and not the boxes of the reference,
+# which would shadow it.
+views=()
+for block in $BLOCKS; do
+  view=build/$block/views/${block}_ss.lib
+  if [ -f "$view" ]; then
+    views+=("$(realpath "$view")")
+  fi
+done
+if [ ${#views[@]} -gt 0 ]; then
+  golden="'inputs/reference.v'"
+  candidate="'inputs/netlist.v'"
+else
+  golden="['inputs/reference.v', 'inputs/reference.v.boxes']"
+  candidate="['inputs/netlist.v', 'inputs/reference.v.boxes']"
+fi
+
 quoted() {
   local list=
   for item in "$@"; do
@@ -53,11 +71,11 @@ quoted() {
 
 cat >"$work/job.yaml" <<JOB
 input_paths:
-  - ['inputs/reference.v', 'inputs/reference.v.boxes']
-  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
+  - $golden
+  - $candidate
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
-liberty_files: $(quoted "${libs[@]}")
+liberty_files: $(quoted "${views[@]}" "${libs[@]}")
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
