@@ -11,16 +11,18 @@ RTL_bdc_top := $(call design_files,design.json)
 BLOCKS_bdc_tile :=
 BLOCKS_bdc_top := bdc_tile
 
-FLOW_LIB := $(filter-out flow/lib/netlist.tcl,$(wildcard flow/lib/*.tcl))
-LEVEL_FILES = $(wildcard flow/$(1)/*.tcl)
+# scripts of later stages stay out of the stamps of earlier ones
+FLOW_LIB := $(filter-out flow/lib/netlist.tcl flow/lib/cts.tcl,$(wildcard flow/lib/*.tcl))
+LEVEL_FILES = $(filter-out flow/$(1)/clock.tcl,$(wildcard flow/$(1)/*.tcl))
 
-.PHONY: synth floorplan place netlist equivalence early model-check check-floorplan check-floorplan-fault ci clean FORCE
+.PHONY: synth floorplan place cts netlist equivalence early model-check check-floorplan check-floorplan-fault ci clean FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/floorplan.odb
 place: build/$(LEVEL)/placed.odb
+cts: build/$(LEVEL)/cts.odb
 netlist: build/$(LEVEL)/placed.v
 
 # A stage reruns when the content of its inputs changes: each stamp holds a hash of them,
@@ -52,6 +54,15 @@ build/%/placed.stamp: FORCE build/%/floorplan.odb constraints/$$*.func.sdc $(FLO
 build/%/placed.odb: build/%/placed.stamp
 	$(call layout,$*,place)
 	@cat build/$*/reports/placed_summary.txt
+
+build/%/cts.stamp: FORCE build/%/placed.odb constraints/$$*.func.sdc $(FLOW_LIB) flow/lib/cts.tcl \
+		$$(call LEVEL_FILES,$$*) flow/$$*/clock.tcl
+	$(call stamp,$(PNR_SETTINGS))
+
+build/%/cts.odb: build/%/cts.stamp
+	$(call layout,$*,cts)
+	@cat build/$*/reports/cts_summary.txt
+	@head -n 4 build/$*/reports/cts_clock.txt
 
 build/%/placed.v: build/%/placed.odb flow/lib/netlist.tcl
 	$(call layout,$*,netlist)

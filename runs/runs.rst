@@ -15,6 +15,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `tile_place_1`_               placement     +1.6       0.0         +14.3      0.100       n/a    2123, 72.6%
 `tile_early_1`_               early check   n/a        n/a         n/a        n/a         n/a    n/a
 `tile_equivalence_1`_         equivalence   n/a        n/a         n/a        n/a         n/a    n/a
+`tile_cts_1`_                 clock tree    +27.7      0.0         +10.4      n/a         n/a    2436, 73.6%
 `top_place_1`_                placement     +30.6      0.0         +27.4      0.099       n/a    5573, 17.1% of band
 `top_early_1`_                early check   n/a        n/a         n/a        n/a         n/a    n/a
 `scan_shift_1`_               scan sim      n/a        n/a         n/a        n/a         n/a    n/a
@@ -27,6 +28,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _tile_place_1: tile_place_1.rst
 .. _tile_early_1: tile_early_1.rst
 .. _tile_equivalence_1: tile_equivalence_1.rst
+.. _tile_cts_1: tile_cts_1.rst
 .. _top_place_1: top_place_1.rst
 .. _top_early_1: top_early_1.rst
 .. _scan_shift_1: scan_shift_1.rst
