@@ -104,8 +104,24 @@ module bdc_ingress
   logic [65:0]              next_data;
   logic [SEQUENCE_BITS-1:0] next_boundary;
 
-  assign next_data = skid_count != 2'd0 ? skid_data[skid_read] : gin_data;
-  assign next_boundary = skid_count != 2'd0 ? skid_boundary[skid_read] : arrival_boundary;
+  // the ring index is two bits over three entries, so the select is written out to leave no
+  // index outside the array
+  logic [65:0]              skid_head_data;
+  logic [SEQUENCE_BITS-1:0] skid_head_boundary;
+
+  always_comb begin
+    skid_head_data = skid_data[0];
+    skid_head_boundary = skid_boundary[0];
+    for (int k = 1; k < SKID_DEPTH; k++) begin
+      if (skid_read == 2'(k)) begin
+        skid_head_data = skid_data[k];
+        skid_head_boundary = skid_boundary[k];
+      end
+    end
+  end
+
+  assign next_data = skid_count != 2'd0 ? skid_head_data : gin_data;
+  assign next_boundary = skid_count != 2'd0 ? skid_head_boundary : arrival_boundary;
 
   always_ff @(posedge clk) begin
     if (head_take) begin
