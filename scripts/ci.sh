@@ -8,11 +8,10 @@ failed=0
 missed=()
 mkdir -p build/ci
 
-step() {
+record() {
     local name=$1
-    shift
-    echo "=== $name"
-    if "$@" >build/ci/$name.log 2>&1; then
+    local status=$2
+    if [ "$status" -eq 0 ]; then
         echo "pass $name"
         passed=$((passed + 1))
     else
@@ -23,33 +22,44 @@ step() {
     fi
 }
 
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    "$@" >build/ci/$name.log 2>&1
+    record "$name" $?
+}
+
 verdict() {
-    local log=$1
-    tail -n 1 "$log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+    tail -n 1 "$1" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
 signoff_only() {
     local level=$1
     local checks=$2
-    signoff run signoff/$level.toml --only $checks >build/ci/signoff_$level.out 2>&1
+    signoff run signoff/$level.toml --only $checks -j 5 --out build/signoff/ci_$level
     local status=$?
-    cat build/ci/signoff_$level.out
-    [ $status -eq 0 ] && verdict build/ci/signoff_$level.out
+    [ $status -eq 0 ] && verdict build/ci/function_$level.log
 }
 
 early() {
     local level=$1
-    signoff run signoff/$level.toml --early build/$level/placed.def >build/ci/early_$level.out 2>&1
+    signoff run signoff/$level.toml --early build/$level/placed.def --out build/signoff/ci_early_$level
     local status=$?
-    cat build/ci/early_$level.out
-    [ $status -eq 0 ] && verdict build/ci/early_$level.out
+    [ $status -eq 0 ] && verdict build/ci/early_$level.log
 }
 
 step lock signoff lock
+
+# the function checks of both levels take longest, so they run beside the flow
+signoff_only bdc_tile "lock,design,bench,mutants" >build/ci/function_bdc_tile.log 2>&1 &
+tile_job=$!
+signoff_only bdc_top "lock,design,bench,mutants" >build/ci/function_bdc_top.log 2>&1 &
+top_job=$!
+
 step model make model-check
-step function_bdc_tile signoff_only bdc_tile "lock,design,bench,mutants"
-step function_bdc_top signoff_only bdc_top "lock,design,bench,mutants"
 step flow_bdc_tile make LEVEL=bdc_tile place
+step clock_bdc_tile make LEVEL=bdc_tile cts
 step views_bdc_tile make views
 step flow_bdc_top make LEVEL=bdc_top place
 step equivalence_bdc_tile make LEVEL=bdc_tile equivalence
@@ -59,6 +69,19 @@ step early_bdc_top early bdc_top
 step floorplan_bdc_tile make LEVEL=bdc_tile check-floorplan
 step floorplan_bdc_top make LEVEL=bdc_top check-floorplan
 step floorplan_fault make check-floorplan-fault
+step scan_bdc_tile make LEVEL=bdc_tile scan-sim
+step scan_bdc_top make LEVEL=bdc_top scan-sim
+step scan_fault make scan-sim-fault
+step reset_rtl make reset-sim
+step reset_netlist make reset-sim-netlist
+step reset_fault make reset-sim-fault
+
+echo "=== function_bdc_tile"
+wait $tile_job
+record function_bdc_tile $?
+echo "=== function_bdc_top"
+wait $top_job
+record function_bdc_top $?
 
 for name in "${missed[@]}"; do
     echo "missed: $name"
