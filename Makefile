@@ -12,10 +12,11 @@ BLOCKS_bdc_tile :=
 BLOCKS_bdc_top := bdc_tile
 
 # scripts of later stages stay out of the stamps of earlier ones
-FLOW_LIB := $(filter-out flow/lib/netlist.tcl flow/lib/cts.tcl,$(wildcard flow/lib/*.tcl))
-LEVEL_FILES = $(filter-out flow/$(1)/clock.tcl,$(wildcard flow/$(1)/*.tcl))
+ROUTE_LIB := flow/lib/corners.tcl flow/lib/global_route.tcl flow/lib/route.tcl flow/lib/final.tcl flow/lib/picture.tcl
+FLOW_LIB := $(filter-out flow/lib/netlist.tcl flow/lib/cts.tcl $(ROUTE_LIB),$(wildcard flow/lib/*.tcl))
+LEVEL_FILES = $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/views.tcl,$(wildcard flow/$(1)/*.tcl))
 
-.PHONY: synth floorplan place cts netlist equivalence early model-check check-floorplan check-floorplan-fault ci clean FORCE
+.PHONY: synth floorplan place cts global-route route final gds picture netlist equivalence early model-check check-floorplan check-floorplan-fault ci clean FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
@@ -23,6 +24,11 @@ synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/floorplan.odb
 place: build/$(LEVEL)/placed.odb
 cts: build/$(LEVEL)/cts.odb
+global-route: build/$(LEVEL)/global_route.odb
+route: build/$(LEVEL)/routed.odb
+final: build/$(LEVEL)/final.odb
+gds: build/$(LEVEL)/final.gds
+picture: build/$(LEVEL)/reports/final.png
 netlist: build/$(LEVEL)/placed.v
 
 # A stage reruns when the content of its inputs changes: each stamp holds a hash of them,
@@ -63,6 +69,51 @@ build/%/cts.odb: build/%/cts.stamp
 	$(call layout,$*,cts)
 	@cat build/$*/reports/cts_summary.txt
 	@head -n 4 build/$*/reports/cts_clock.txt
+
+ROUTE_FILES = flow/lib/corners.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl
+
+build/%/global_route.stamp: FORCE build/%/cts.odb constraints/$$*.func.sdc $(FLOW_LIB) flow/lib/global_route.tcl \
+		$$(call LEVEL_FILES,$$*) $$(call ROUTE_FILES,$$*)
+	$(call stamp,$(PNR_SETTINGS))
+
+build/%/global_route.odb: build/%/global_route.stamp
+	$(call layout,$*,global_route)
+	@cat build/$*/reports/global_route_summary.txt
+
+# the detailed router runs on more threads than the other stages
+ROUTE_THREADS := 8
+build/%/routed.odb: private THREADS = $(ROUTE_THREADS)
+
+build/%/routed.stamp: FORCE build/%/global_route.odb constraints/$$*.func.sdc $(FLOW_LIB) flow/lib/route.tcl \
+		$$(call LEVEL_FILES,$$*) $$(call ROUTE_FILES,$$*)
+	$(call stamp,$(PNR_SETTINGS) route threads $(ROUTE_THREADS))
+
+build/%/routed.odb: build/%/routed.stamp
+	$(call layout,$*,route)
+	@cat build/$*/reports/routed_summary.txt
+
+build/%/final.stamp: FORCE build/%/routed.odb constraints/$$*.func.sdc $(FLOW_LIB) flow/lib/final.tcl \
+		$$(call LEVEL_FILES,$$*) $$(call ROUTE_FILES,$$*)
+	$(call stamp,$(PNR_SETTINGS))
+
+build/%/final.odb: build/%/final.stamp
+	$(call layout,$*,final)
+	@cat build/$*/reports/final_summary.txt
+
+build/%/final.def build/%/final.v: build/%/final.odb
+	@test -f $@
+
+# the routed layout with the cells' own layout, on the kit's layer map
+build/%/final.gds: build/%/final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --platform $(PLATFORM_DIR) --top $(call level_top,$*) \
+		--out $@ >build/$*/logs/gds.log 2>&1
+	@tail -n 3 build/$*/logs/gds.log
+
+build/%/reports/final.png: build/%/final.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -exit -no_splash flow/lib/picture.tcl >build/$*/logs/picture.log 2>&1
+
+level_top = $(shell sed -n 's/^set top //p' flow/$(1)/setup.tcl)
 
 build/%/placed.v: build/%/placed.odb flow/lib/netlist.tcl
 	$(call layout,$*,netlist)
