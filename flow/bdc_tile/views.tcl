@@ -1,6 +1,6 @@
 set kit $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
-set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "placed"}]
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 set views build/bdc_tile/views
 file mkdir $views
 
@@ -36,7 +36,11 @@ source $kit/setRC.tcl
 if {$stage ne "floorplan" && $stage ne "placed"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name bdc_tile_$corner $views/bdc_tile_$corner.lib
 
