@@ -37,3 +37,19 @@ build/bdc_top/reports/placed_paths.txt: build/bdc_top/placed.odb flow/bdc_top/st
 build/bdc_top/reports/placed.png: build/bdc_top/placed.odb flow/bdc_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=placed PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash flow/bdc_top/picture.tcl \
 		>build/bdc_top/logs/picture.log 2>&1
+
+# the top's clock tree: its scripts stay out of the stamps of the floorplan and placement
+LEVEL_FILES = $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/views.tcl flow/$(1)/stage_cts.tcl \
+	flow/$(1)/clock_report.tcl,$(wildcard flow/$(1)/*.tcl))
+
+build/bdc_top/cts.stamp: flow/bdc_top/stage_cts.tcl flow/bdc_top/clock_report.tcl
+
+# insertion and skew at SS and FF, one session a corner
+build/bdc_top/cts.odb: build/bdc_top/cts.stamp
+	$(call top_stage,cts)
+	CORNER=ss PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_splash -threads $(THREADS) flow/bdc_top/clock_report.tcl \
+		>build/bdc_top/logs/clock_report_ss.log 2>&1
+	CORNER=ff PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_splash -threads $(THREADS) flow/bdc_top/clock_report.tcl \
+		>build/bdc_top/logs/clock_report_ff.log 2>&1
+	@cat build/bdc_top/reports/cts_summary.txt
+	@sed -n 3,13p build/bdc_top/reports/cts_clock_ss.txt

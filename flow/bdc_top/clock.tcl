@@ -1,0 +1,221 @@
+# tree of LVT BUFx12, clock wires estimated on M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_layer M5
+set clock_max_skew 40
+set memory_buffer BUFx12_ASAP7_75t_L
+set memory_reach 80
+
+# trunk: LVT buffers under their own prefix and dont_touch, on M7 at double width and spacing
+set trunk_prefix clk_trunk_
+set trunk_layer M7
+set trunk_rule clock_trunk
+
+# limits of the block at SS
+set clock_insertion_limit 640
+set clock_skew_limit 120
+
+# Later stages and the clock report read only the settings above: the tree itself is
+# built by the clock tree stage alone.
+if {![info exists building_clock_tree]} {
+  return
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+
+# memories off the clock net while the tree is built
+# The tree builder would give them a macro tree of their own, clocked apart from the
+# registers that they talk to, so they are hung on the register tree afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set iterm [$inst findITerm clk]
+    lappend memory_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# The tiles' views carry their insertion (min and max clock tree path), which the tree
+# builder reads, so a tile's pin is balanced to arrive that much ahead of the top's flops.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock nets by level from the clk port
+proc clock_levels {} {
+  set block [ord::get_db_block]
+  set levels {}
+  set front [list [[$block findBTerm clk] getNet]]
+  while {[llength $front] > 0} {
+    lappend levels $front
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend next $out
+        }
+      }
+    }
+    set front $next
+  }
+  return $levels
+}
+
+# a net whose loads are all buffers of the tree
+proc is_trunk_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# memories on the register tree
+# Each memory gets a buffer at the top of the band below its clock pin, driven from the
+# net that drives the nearest leaf buffer, so that it sits on the level of the registers
+# around it. Its pin (25 fF) lies up to 80 um into the macro rows, where there are no rows.
+set leaf_buffers {}
+foreach tier [clock_levels] {
+  foreach net $tier {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![is_trunk_net $net]} {
+      lappend leaf_buffers [$driver getInst]
+    }
+  }
+}
+
+set band_top 0
+foreach row [$block getRows] {
+  set band_top [expr {max($band_top, [[$row getBBox] yMax])}]
+}
+
+set buffer_master [[ord::get_db] findMaster $memory_buffer]
+set memory_nets {}
+set index 0
+foreach pin $memory_pins {
+  lassign [$pin getAvgXY] ok x y
+  set nearest ""
+  set best 1e18
+  foreach inst $leaf_buffers {
+    lassign [[$inst findITerm Y] getAvgXY] ok bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clk_memory_buf_$index]
+  set net [odb::dbNet_create $block clk_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$band_top - [$buffer_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  lappend memory_nets $net
+  incr index
+}
+puts "clock: $index memory clock pins on buffers of the register tree"
+
+# Each memory buffer then moves to the clock net within reach whose arrival, plus the
+# buffer's own stage as timed, brings the memory nearest the registers' mean arrival.
+proc middle_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set time [middle_arrival $pin]
+  if {$time ne ""} {
+    set total [expr {$total + $time}]
+    incr count
+  }
+}
+set target [expr {$total / $count}]
+
+set sources {}
+foreach tier [clock_levels] {
+  foreach net $tier {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $net in $memory_nets} {
+      continue
+    }
+    set time [middle_arrival [get_pins [[$driver getInst] getName]/Y]]
+    lassign [$driver getAvgXY] ok x y
+    lappend sources [list $net $time $x $y]
+  }
+}
+
+foreach net $memory_nets {
+  set buffer [[$net getFirstOutput] getInst]
+  set name [$buffer getName]
+  set stage [expr {[middle_arrival [get_pins [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] 0]]] - [middle_arrival [get_pins $name/A]]}]
+  set want [expr {$target - $stage}]
+  lassign [[$buffer findITerm A] getAvgXY] ok x y
+  set best ""
+  set error 1e18
+  foreach source $sources {
+    lassign $source candidate time sx sy
+    if {abs($sx - $x) + abs($sy - $y) > $memory_reach * $dbu} {
+      continue
+    }
+    if {abs($time - $want) < $error} {
+      set error [expr {abs($time - $want)}]
+      set best $candidate
+    }
+  }
+  if {$best ne ""} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $best
+  }
+}
+estimate_parasitics -placement
+
+# trunk
+create_ndr -name $trunk_rule -width *2 -spacing *2
+set trunk_nets {}
+set index 0
+foreach tier [clock_levels] {
+  foreach net $tier {
+    if {![is_trunk_net $net]} {
+      continue
+    }
+    lappend trunk_nets $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      $inst rename ${trunk_prefix}$index
+      set_dont_touch [get_cells [$inst getName]]
+      incr index
+    }
+  }
+}
+foreach net [concat $trunk_nets $memory_nets] {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+puts "clock: trunk of $index buffers on [llength $trunk_nets] nets"
+estimate_parasitics -placement
