@@ -18,6 +18,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `tile_cts_1`_                 clock tree    +27.7      0.0         +10.4      n/a         n/a    2436, 73.6%
 `top_place_1`_                placement     +30.6      0.0         +27.4      0.099       n/a    5573, 17.1% of band
 `top_early_1`_                early check   n/a        n/a         n/a        n/a         n/a    n/a
+`top_cts_1`_                  clock tree    +4.0       0.0         +8.5       n/a         n/a    6215, top cells
 `scan_shift_1`_               scan sim      n/a        n/a         n/a        n/a         n/a    n/a
 `reset_x_1`_                  reset sim     n/a        n/a         n/a        n/a         n/a    n/a
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
@@ -31,5 +32,6 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _tile_cts_1: tile_cts_1.rst
 .. _top_place_1: top_place_1.rst
 .. _top_early_1: top_early_1.rst
+.. _top_cts_1: top_cts_1.rst
 .. _scan_shift_1: scan_shift_1.rst
 .. _reset_x_1: reset_x_1.rst
