@@ -70,7 +70,7 @@ build/%/cts.odb: build/%/cts.stamp
 	@cat build/$*/reports/cts_summary.txt
 	@head -n 4 build/$*/reports/cts_clock.txt
 
-ROUTE_FILES = flow/lib/corners.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl
+ROUTE_FILES = flow/lib/corners.tcl flow/$(1)/route.tcl
 
 build/%/global_route.stamp: FORCE build/%/cts.odb constraints/$$*.func.sdc $(FLOW_LIB) flow/lib/global_route.tcl \
 		$$(call LEVEL_FILES,$$*) $$(call ROUTE_FILES,$$*)

@@ -1,6 +1,5 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
-source flow/$level/clock.tcl
 source flow/$level/route.tcl
 
 open_routing_stage cts
