@@ -687,6 +687,22 @@ module bdc_tb;
       end
       wait_idle(5000);
     end
+
+    // a delta beat whose wavelet 0 is all zero, the MASK_PTR address, right behind a pointer write
+    push_weight_row(0, 0);
+    for (int trial = 0; trial < 4; trial++) begin
+      pointer = 4 * below(sample_count);
+      push_pointer(pointer, 0);
+      push_gin(single_beat(32'h0), 0);
+      push_gin(end_beat(0), 0);
+      wait_idle(2000);
+      settle(4);
+      for (int w = 0; w < 4; w++) push_mask(mask_pattern(50), 0);
+      wait_idle(2000);
+      foreach (rows_in_use[j]) push_gin(single_beat(wavelet(pointer / 4, rows_in_use[j], moderate_bf16())), 0);
+      push_gin(end_beat(pointer / 4), 0);
+      wait_idle(5000);
+    end
   endtask
 
   // accumulator built from deltas on a row of ones, then one product on a row of the second operand
@@ -699,6 +715,21 @@ module bdc_tb;
     wait_gin(2000);
     beat = model.drain_beats[model.drain_beats.size() - 1];
     if (beat[15:0] !== expected) fail($sformatf("model gives %h for directed case %h x row %0d, specification %h", beat[15:0], delta, row, expected));
+    wait_idle(2000);
+  endtask
+
+  // a large sum, one product on a row of the second operand, then the large part and a known part taken off
+  task automatic residue_case(int sample, logic [15:0] major, logic [15:0] delta, int row, logic [15:0] part, logic [15:0] expected);
+    logic [127:0] beat;
+
+    push_gin(single_beat(wavelet(sample, 1, major)), 0);
+    push_gin(single_beat(wavelet(sample, row, delta)), 0);
+    push_gin(single_beat(wavelet(sample, 1, major ^ 16'h8000)), 0);
+    push_gin(single_beat(wavelet(sample, 1, part ^ 16'h8000)), 0);
+    push_gin(end_beat(sample), 0);
+    wait_gin(2000);
+    beat = model.drain_beats[model.drain_beats.size() - 1];
+    if (beat[15:0] !== expected) fail($sformatf("model gives %h for residue case %h x row %0d, specification %h", beat[15:0], delta, row, expected));
     wait_idle(2000);
   endtask
 
@@ -760,6 +791,15 @@ module bdc_tb;
     float_case(5, none, 16'h2000, 2, 16'h0000);
     float_case(6, none, 16'h8000, 7, 16'h0000);
     float_case(7, '{16'h0080, 16'h8080}, 16'h0000, 1, 16'h0000);
+
+    // a product of 2^-120 that ties in the drain, into an empty accumulator
+    push_constant_row(40, 16'h2188);
+    push_constant_row(41, 16'h3ff7);
+    wait_idle(5000);
+    float_case(8, none, 16'h2188, 40, 16'h0390);
+
+    // 2^13 plus 0xF609 x 2^-14: the product's last bit, twelve places down, is sticky and rounds the sum up
+    residue_case(9, 16'h4600, 16'h3fff, 41, 16'h4076, 16'h3a80);
 
     // rounding of inexact sums, made visible by cancellation
     rows_in_use.delete();
@@ -843,6 +883,11 @@ module bdc_tb;
 
     preload(16, 32, 50, 0);
     wait_idle(20000);
+    push_pointer(1020, 0);
+    wait_idle(2000);
+    settle(5);
+    for (int w = 0; w < 4; w++) push_mask(mask_pattern(50), 0);
+    wait_idle(2000);
 
     for (int trial = 0; trial < 6; trial++) begin
       // mid-traffic reset at the minimum length, with transfers offered in r and r+1
@@ -873,6 +918,13 @@ module bdc_tb;
       traffic(100, 80, 0, 0);
       close_all(0);
       wait_idle(20000);
+
+      // the last sample's mask, written long before the first reset, is still there
+      if (trial == 0) begin
+        foreach (rows_in_use[j]) push_gin(single_beat(wavelet(255, rows_in_use[j], moderate_bf16())), 0);
+        push_gin(end_beat(255), 0);
+        wait_idle(5000);
+      end
     end
   endtask
 
@@ -902,8 +954,20 @@ module bdc_tb;
     wait_idle(5000);
   endtask
 
+  function automatic logic [31:0] ignored_address(int kind, int half);
+    case (kind)
+      0: return 32'h0002_0000 | (random32() & 32'h0000_ffff);
+      1: return weight_address(pick_row(), WEIGHT_BANKS + below(32 - WEIGHT_BANKS), half);
+      2: return weight_address(pick_row(), below(WEIGHT_BANKS), half) | 32'h0000_4000;
+      3: return 32'h0000_0004 << below(14);
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
+
   task automatic run_misuse();
     logic [31:0] address;
+    int row;
+    int sample;
 
     preload(16, 32, 50, 0);
     wait_idle(20000);
@@ -922,13 +986,7 @@ module bdc_tb;
         // ignored configuration addresses, around a staging write
         3: begin
           push_gin(config_beat(weight_address(pick_row(), below(WEIGHT_BANKS), 0), random32()), 0);
-          case (below(5))
-            0: address = 32'h0002_0000 | (random32() & 32'h0000_ffff);
-            1: address = weight_address(pick_row(), WEIGHT_BANKS + below(32 - WEIGHT_BANKS), below(2));
-            2: address = weight_address(pick_row(), below(WEIGHT_BANKS), 0) | 32'h0000_4000;
-            3: address = 32'h0000_0004 << below(14);
-            default: address = 32'hffff_ffff;
-          endcase
+          address = ignored_address(below(5), below(2));
           push_gin(config_beat(address, random32()), 0);
           push_gin(config_beat(weight_address(pick_row(), below(WEIGHT_BANKS), 1), random32()), 0);
         end
@@ -945,6 +1003,21 @@ module bdc_tb;
       end
     end
     for (int s = 0; s < 4; s++) push_gin(end_beat(s), 0);
+    wait_idle(20000);
+
+    // every kind of ignored address, both halves, between a staging write and a weight word that is then used
+    for (int kind = 0; kind < 10; kind++) begin
+      row = pick_row();
+      sample = below(sample_count);
+      for (int s = 0; s < sample_count; s++) begin
+        if (model.mask_bit(s, row)) sample = s;
+      end
+      push_gin(config_beat(weight_address(pick_row(), below(WEIGHT_BANKS), 0), random32()), 0);
+      push_gin(config_beat(ignored_address(kind / 2, kind % 2), random32()), 0);
+      push_gin(config_beat(weight_address(row, below(WEIGHT_BANKS), 1), random32()), 0);
+      push_gin(single_beat(wavelet(sample, row, 16'h3f80)), 0);
+      push_gin(end_beat(sample), 0);
+    end
     wait_idle(20000);
   endtask
 
@@ -977,6 +1050,7 @@ module bdc_tb;
     int word;
     int neuron;
     int offset;
+    int combination;
     bit hit;
     logic [63:0] old_word;
     int other [2];
@@ -986,11 +1060,13 @@ module bdc_tb;
     preload(32, 32, 50, 0);
     wait_idle(20000);
 
-    for (int trial = 0; trial < 30; trial++) begin
+    // the hit trials and the miss trials each reach every slot and word
+    for (int trial = 0; trial < 40; trial++) begin
       offset = (trial % 5) - 2;
       hit = (trial / 5) % 2;
-      sample = below(32);
-      word = below(4);
+      combination = (trial / 10) * 5 + trial % 5;
+      sample = 4 * below(8) + combination % 4;
+      word = (combination / 4) % 4;
       do neuron = pick_row(); while ((neuron % 4) != word);
 
       // line of the slot holds another sample (miss) or this one (hit)
