@@ -60,6 +60,7 @@ top_job=$!
 step model make model-check
 step flow_bdc_tile make LEVEL=bdc_tile place
 step clock_bdc_tile make LEVEL=bdc_tile cts
+step route_bdc_tile make LEVEL=bdc_tile final
 step views_bdc_tile make views
 step flow_bdc_top make LEVEL=bdc_top place
 step equivalence_bdc_tile make LEVEL=bdc_tile equivalence
