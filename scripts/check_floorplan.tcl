@@ -227,32 +227,42 @@ if {$overlaps == 0} {
 }
 
 # scan chains: trace each from its scan_in port through SI and QN to its scan_out port
+# A flop's output can reach the next SI behind one of several buffer branches that repair
+# made, so every branch of buffers and inverters is searched.
 proc scan_chain_of {block bterm} {
   set length 0
   set net [$bterm getNet]
   set seen {}
   while {$net ne "NULL" && $length <= 100000} {
     set next ""
-    set through ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+    set front [list $net]
+    set reached {}
+    while {$next eq "" && [llength $front] > 0} {
+      set net [lindex $front 0]
+      set front [lrange $front 1 end]
+      lappend reached $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set cell [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next [$iterm getInst]
+          break
+        } elseif {[regexp {^(BUF|INV|HB)} [$cell getName]]} {
+          set out [[[$iterm getInst] findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend front $out
+          }
+        }
       }
-      set cell [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      } elseif {[regexp {^(BUF|INV|HB)} [$cell getName]]} {
-        set through [$iterm getInst]
-      }
-    }
-    if {$next eq "" && $through ne ""} {
-      set net [[$through findITerm Y] getNet]
-      continue
     }
     if {$next eq ""} {
-      foreach other [$net getBTerms] {
-        if {[string match scan_out* [$other getName]]} {
-          return [list $length [$other getName] $seen]
+      foreach net $reached {
+        foreach other [$net getBTerms] {
+          if {[string match scan_out* [$other getName]]} {
+            return [list $length [$other getName] $seen]
+          }
         }
       }
       return [list $length "" $seen]
