@@ -202,9 +202,9 @@ foreach row $rows {
       $inst setPlacementStatus FIRM
     }
   }
-  set row_y [expr {$row_y - $ram_height}]
+  set row_y [expr {$row_y - $ram_height - $macro_row_gap}]
 }
-set macro_bottom [expr {$row_y + $ram_height}]
+set macro_bottom [expr {$row_y + $ram_height + $macro_row_gap}]
 
 # keep-outs: no rows in the macro strip and its halo, so that the top's cells stay in the
 # band (the gaps between groups would draw the mask logic away from it), and blockages in
@@ -221,6 +221,25 @@ foreach y [list $core_margin $north_y] {
     set x2 [dict get $tile_x [expr {$column + 1}]]
     create_blockage -region [list $x1 $y $x2 [expr {$y + $tile_height}]]
   }
+}
+
+# The channel between the tile rows carries the wires into the south tiles' pins, which
+# come over the north tiles on M7 alone. Cells placed there took its horizontal layers, and
+# global routing overflowed along it, so its rows end west of the tile array.
+set channel_bottom [expr {round(($core_margin + $tile_height) * $dbu)}]
+set channel_top [expr {round($north_y * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_bottom || [$box yMax] > $channel_top} {
+    continue
+  }
+  set row_site [$row getSite]
+  set sites [expr {int(($array_x - $macro_halo - $core_margin) * $dbu / [$row_site getWidth])}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set origin [$row getOrigin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_1 $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$row_site getWidth]
 }
 
 set band_bottom [expr {$array_top + $macro_halo}]
@@ -298,7 +317,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name tiles -macro -cells bdc_tile
+# The core's M5 and M6 straps stay out of the channel between the tile rows: along the
+# south tiles' pin edge they left the router no room into the pins.
+define_pdn_grid -name tiles -macro -cells bdc_tile -halo [list 0 [expr {$north_y - $core_margin - $tile_height}] 0 0]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -name memories -macro -cells fakeram_256x64 -halo [list $macro_halo $macro_halo]

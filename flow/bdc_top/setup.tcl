@@ -9,6 +9,9 @@ set tile_channel 6.0
 # mirrored pairs face their pins across this channel, reached on M5 and above
 set pin_channel 2.88
 set macro_halo 1.08
+# between the two macro rows: a memory's end pin on M4 lies 0.048 um from its edge, too near
+# an abutting neighbour's obstruction for the router
+set macro_row_gap 0.576
 # rows beside a macro narrower than this get no tap
 set row_min_width 14.0
 set pin_layers_horizontal {M4 M6}
