@@ -40,7 +40,7 @@ build/bdc_top/reports/placed.png: build/bdc_top/placed.odb flow/bdc_top/picture.
 
 # the top's clock tree: its scripts stay out of the stamps of the floorplan and placement
 LEVEL_FILES = $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/views.tcl flow/$(1)/stage_cts.tcl \
-	flow/$(1)/clock_report.tcl,$(wildcard flow/$(1)/*.tcl))
+	flow/$(1)/clock_report.tcl $(TOP_ROUTE_FILES),$(wildcard flow/$(1)/*.tcl))
 
 build/bdc_top/cts.stamp: flow/bdc_top/stage_cts.tcl flow/bdc_top/clock_report.tcl
 
@@ -53,3 +53,36 @@ build/bdc_top/cts.odb: build/bdc_top/cts.stamp
 		>build/bdc_top/logs/clock_report_ff.log 2>&1
 	@cat build/bdc_top/reports/cts_summary.txt
 	@sed -n 3,13p build/bdc_top/reports/cts_clock_ss.txt
+
+# the top's routing stages, which read the tile's views at both corners, and stay out of the
+# stamps of the stages before them
+TOP_ROUTE_FILES := flow/bdc_top/routing.tcl flow/bdc_top/stage_global_route.tcl flow/bdc_top/stage_route.tcl \
+	flow/bdc_top/stage_final.tcl
+
+build/bdc_top/global_route.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_global_route.tcl $(TILE_VIEWS)
+build/bdc_top/routed.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_route.tcl $(TILE_VIEWS)
+build/bdc_top/final.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_final.tcl $(TILE_VIEWS)
+
+build/bdc_top/global_route.odb: build/bdc_top/global_route.stamp
+	$(call top_stage,global_route)
+	@cat build/bdc_top/reports/global_route_summary.txt
+
+build/bdc_top/routed.odb: build/bdc_top/routed.stamp
+	$(call top_stage,route)
+	@cat build/bdc_top/reports/routed_summary.txt
+
+build/bdc_top/final.odb: build/bdc_top/final.stamp
+	$(call top_stage,final)
+	@cat build/bdc_top/reports/final_summary.txt
+
+# the tiles' own layout goes in whole; the memories have no layout in the kit and stay
+# empty cells under their own name
+build/bdc_top/final.gds: build/bdc_top/final.def build/bdc_tile/final.gds flow/bdc_top/stream_gds.py
+	$(PYTHON_EXE) flow/bdc_top/stream_gds.py --def $< --platform $(PLATFORM_DIR) --top bdc_top \
+		--lef build/bdc_tile/views/bdc_tile.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+		--block build/bdc_tile/final.gds --black-box fakeram_256x64 --out $@ >build/bdc_top/logs/gds.log 2>&1
+	@tail -n 4 build/bdc_top/logs/gds.log
+
+build/bdc_top/reports/final.png: build/bdc_top/final.def flow/bdc_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash flow/bdc_top/picture.tcl \
+		>build/bdc_top/logs/picture_final.log 2>&1

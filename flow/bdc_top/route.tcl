@@ -1,0 +1,12 @@
+# global routing capacity held back on each layer for the detailed router; M7 carries the
+# trunk and the band's long east-west wires over the tiles
+set layer_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.1}
+
+# margins of the repair on global routes, in ps
+set route_setup_margin 5
+set route_hold_margin 8
+
+set route_seed 1
+
+# fillers only, since decaps after routing can break spacing to wires
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,46 @@
+source flow/bdc_top/routing.tcl
+
+open_top_stage cts
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# the router writes a congestion report only where it leaves overflow
+set congestion $build/reports/global_route_congestion.rpt
+file delete $congestion ${congestion}.repair
+global_route -congestion_report_file $congestion -verbose
+
+# timing on the global routes, before and after repair
+estimate_parasitics -global_routing
+set before [corner_slacks]
+report_checks -path_delay max -group_path_count 10 -digits 1 > $build/reports/global_route_before_repair_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/global_route_before_repair_hold.txt
+
+# No repair_design here: placement repaired slew and load, and at global route it buffered
+# thousands of nets over the tiles, which crowded the band and cost setup.
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+
+# legalize the repair's cells and route the nets they touched
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${congestion}.repair
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_stage global_route
+set summary [open $build/reports/global_route_summary.txt a]
+foreach line $before {
+  puts $summary "before_repair_$line"
+}
+foreach line [corner_slacks] {
+  puts $summary $line
+}
+foreach report [list $congestion ${congestion}.repair] {
+  puts $summary "overflow_report [file tail $report] [expr {[file exists $report] ? {written} : {none}}]"
+}
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/global_route_limits.txt
+
+save_stage global_route
