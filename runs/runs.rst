@@ -3,8 +3,10 @@ Runs
 
 One row for each run that decided something. Timing is setup and hold at SS (0.63 V, 100 C)
 with the 5% derates and the 30 ps and 8 ps uncertainties of the func constraints, under ideal
-clocks and placement wire estimates. No run has reached global routing yet, so overflow is the
-global placer's final density overflow and no DRC count exists.
+clocks and placement wire estimates up to placement, propagated clocks from the clock tree on,
+and extracted wires once routed. Hold marked FF is at the fast corner, where it binds once the
+tile is routed. Overflow is the global placer's final density overflow for placements and the
+global router's overflow in tracks for routed runs, and DRC is the router's violation count.
 
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 run                           stage         WNS (ps)   TNS (ps)    hold (ps)  overflow    DRC    area (um2)
@@ -19,6 +21,8 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `top_place_1`_                placement     +30.6      0.0         +27.4      0.099       n/a    5573, 17.1% of band
 `top_early_1`_                early check   n/a        n/a         n/a        n/a         n/a    n/a
 `top_cts_1`_                  clock tree    +4.0       0.0         +8.5       n/a         n/a    6215, top cells
+`tile_route_1`_               route         +25.6      0.0         +6.0 FF    0           0      2490, 75.2%
+`tile_signoff_1`_             sign-off      +32.6      0.0         +5.7 FF    n/a         0      2475, 75.2%
 `scan_shift_1`_               scan sim      n/a        n/a         n/a        n/a         n/a    n/a
 `reset_x_1`_                  reset sim     n/a        n/a         n/a        n/a         n/a    n/a
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
@@ -33,5 +37,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _top_place_1: top_place_1.rst
 .. _top_early_1: top_early_1.rst
 .. _top_cts_1: top_cts_1.rst
+.. _tile_route_1: tile_route_1.rst
+.. _tile_signoff_1: tile_signoff_1.rst
 .. _scan_shift_1: scan_shift_1.rst
 .. _reset_x_1: reset_x_1.rst
