@@ -1,4 +1,4 @@
-include = "signoff/bdc_top.limits.toml"
+include = ["signoff/bdc_top.limits.toml", "signoff/bdc_top.power.toml"]
 design = "design.json"
 patience = 3
 
