@@ -159,3 +159,12 @@ clean:
 FORCE:
 include flow/bdc_top/top.mk
 include tests/tests.mk
+
+# router violations, wiring faults and slack of a routed level, against signoff/pending
+.PHONY: check-routed check-routed-fault
+check-routed:
+	python3 scripts/check_routed.py $(LEVEL)
+
+# a routed summary with a router violation and a hold miss, which the check must refuse
+check-routed-fault:
+	! python3 scripts/check_routed.py bdc_tile --reports tests/cases/routed_fault
