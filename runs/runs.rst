@@ -19,6 +19,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `tile_equivalence_1`_         equivalence   n/a        n/a         n/a        n/a         n/a    n/a
 `tile_cts_1`_                 clock tree    +27.7      0.0         +10.4      n/a         n/a    2436, 73.6%
 `top_place_1`_                placement     +30.6      0.0         +27.4      0.099       n/a    5573, 17.1% of band
+`lanes_9`_                    placement     -43.1      -74.8       +18.5      n/a         n/a    top at nine lanes; tile -9.9
 `top_early_1`_                early check   n/a        n/a         n/a        n/a         n/a    n/a
 `top_cts_1`_                  clock tree    +4.0       0.0         +8.5       n/a         n/a    6215, top cells
 `tile_route_1`_               route         +25.6      0.0         +6.0 FF    0           0      2490, 75.2%
@@ -35,6 +36,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _tile_equivalence_1: tile_equivalence_1.rst
 .. _tile_cts_1: tile_cts_1.rst
 .. _top_place_1: top_place_1.rst
+.. _lanes_9: lanes_9.rst
 .. _top_early_1: top_early_1.rst
 .. _top_cts_1: top_cts_1.rst
 .. _tile_route_1: tile_route_1.rst
