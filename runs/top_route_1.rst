@@ -87,3 +87,7 @@ worse than the flow, which read them with margin, and it finds the flow's own mi
 memory too (-6.2 ps at FF, an estimate from the memory's typical view). The reset test ran on a copy of the bench taken while an edit
 of it was in progress, and the committed bench passed it in the tile's sign-off run. The levels
 check needs the tile's own passing run on the same GDS, which this copy did not have.
+
+At the time of writing the run had passed 14 checks, failed 2 and stopped on coverage, with four
+not applicable. The checks still running (drc, power and ir, levels, clocks and the rest) had
+not reported, so none of them counts as passed here.
