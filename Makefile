@@ -118,9 +118,9 @@ level_top = $(shell sed -n 's/^set top //p' flow/$(1)/setup.tcl)
 build/%/placed.v: build/%/placed.odb flow/lib/netlist.tcl
 	$(call layout,$*,netlist)
 
-# the placed netlist against the RTL
-equivalence: build/$(LEVEL)/placed.v
-	$(call equivalence,$(LEVEL))
+# the last netlist of the flow, the routed one, against the RTL
+equivalence: build/$(LEVEL)/final.v
+	$(call equivalence,$(LEVEL),build/$(LEVEL)/final.v)
 
 # constraints and taps of the placed layout against the sign-off limits
 early: build/$(LEVEL)/placed.odb

@@ -27,9 +27,10 @@ def pending_keys(path):
 
 
 def listed(keys, level, check, item):
-    wanted = f"{level}:{check}:{item}"
+    """A sign-off key (LEVEL:CHECK:ITEM, either side may hold *), or the project's own LEVEL.CHECK."""
+    wanted = f"{level}:{check}:{item}" if item else f"{level}.{check}"
     for key in keys:
-        if fnmatch.fnmatch(wanted, key) or key == f"{level}:{check}":
+        if fnmatch.fnmatch(wanted, key) or fnmatch.fnmatch(key, wanted) or key == f"{level}:{check}":
             return key
     return None
 
@@ -55,7 +56,7 @@ def main():
     # every figure that the check needs must be there and be a number
     needed = {
         "router_violations": ("routing", "rules/*", lambda value: value == 0),
-        "wiring_faults": ("routing", "opens", lambda value: value == 0),
+        "wiring_faults": ("wiring_faults", None, lambda value: value == 0),
         "setup_wns_ss_ps": ("slack", "setup/func/*", lambda value: value >= 0),
         "hold_wns_ss_ps": ("slack", "hold/func/*", lambda value: value >= 0),
         "setup_wns_ff_ps": ("slack", "setup/func/*", lambda value: value >= 0),

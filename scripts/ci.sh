@@ -63,6 +63,13 @@ step clock_bdc_tile make LEVEL=bdc_tile cts
 step route_bdc_tile make LEVEL=bdc_tile final
 step views_bdc_tile make views
 step flow_bdc_top make LEVEL=bdc_top place
+step clock_bdc_top make LEVEL=bdc_top cts
+step route_bdc_top make LEVEL=bdc_top final
+step gds_bdc_tile make LEVEL=bdc_tile gds
+step gds_bdc_top make LEVEL=bdc_top gds
+step routed_bdc_tile make LEVEL=bdc_tile check-routed
+step routed_bdc_top make LEVEL=bdc_top check-routed
+step routed_fault make check-routed-fault
 step equivalence_bdc_tile make LEVEL=bdc_tile equivalence
 step equivalence_bdc_top make LEVEL=bdc_top equivalence
 step early_bdc_tile early bdc_tile
