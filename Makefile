@@ -168,3 +168,7 @@ check-routed:
 # a routed summary with a router violation and a hold miss, which the check must refuse
 check-routed-fault:
 	! python3 scripts/check_routed.py bdc_tile --reports tests/cases/routed_fault
+
+# the README's picture of the routed top, from the flow's own picture
+readme-picture: build/bdc_top/reports/final.png
+	convert $< -resize 640x -colors 64 PNG8:doc/img/bdc_top_routed.png

@@ -52,9 +52,9 @@ early() {
 step lock signoff lock
 
 # the function checks of both levels take longest, so they run beside the flow
-signoff_only bdc_tile "lock,design,bench,mutants" >build/ci/function_bdc_tile.log 2>&1 &
+signoff_only bdc_tile "lock,design,bench,coverage,mutants" >build/ci/function_bdc_tile.log 2>&1 &
 tile_job=$!
-signoff_only bdc_top "lock,design,bench,mutants" >build/ci/function_bdc_top.log 2>&1 &
+signoff_only bdc_top "lock,design,bench,coverage,mutants" >build/ci/function_bdc_top.log 2>&1 &
 top_job=$!
 
 step model make model-check

@@ -1,0 +1,78 @@
+# Runner-BDC
+
+Runner-BDC is the backward delta core of one compute core of a wafer-scale training processor. It takes
+gradient wavelets from the core's router, drops the deltas whose output neuron was inactive in the
+forward pass, multiplies each surviving BF16 delta by one row of the transposed weight block, and adds
+the products into FP32 accumulators for each input neuron and sample slot. An end-of-sample wavelet
+returns the slot's sums to the router as BF16. The block is hardened in ASAP7 for 1.12 GHz at the slow
+corner, as eight identical tiles (`bdc_tile`, nine lanes each) under a top (`bdc_top`) with 22 SRAM
+macros.
+
+![The routed top: two macro rows at the north edge, the logic band below them, and the two rows of tiles](doc/img/bdc_top_routed.png)
+
+The specification is [doc/specification.rst](doc/specification.rst), the port and register behaviour
+[doc/interface.rst](doc/interface.rst), and the review of the plan [doc/design_review.rst](doc/design_review.rst).
+Runs that decided something are recorded in [runs/](runs/runs.rst).
+
+## Status
+
+**Not signed off.** Closed: the specification and its review, the reference model, the RTL of every unit
+at full size with all 22 macros, the testbench (eleven runs, 100% line and branch coverage at both
+levels, mutants caught above the bars), and both levels synthesized, placed with scan, clocked, routed
+and streamed to GDS at 892.8 ps. The tile's whole sign-off run passes every layout, deck and timing
+check. Open: hold at the top misses by up to 7.8 ps on port inputs and one memory, the top's whole
+sign-off run, the M7 placement of the clock trunk, the RTL freeze, the
+hand-off views and the leakage ECO. Each open sign-off item stands in `signoff/pending`.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +32.6 ps, hold +5.7 ps at FF; top: setup +56.0 ps at SS, hold -2.7 ps at SS and -7.8 ps at FF (open) | tile_signoff_1, top_route_1 |
+| Sustained issue rate | at least 0.8 survivors a cycle | 0.893 | testbench `test=workload`, sign-off bench check at 0f300be |
+| Wavelet to accumulator | at most 18 cycles | 12 on a hit, 13 after a miss, 16 for an opening pair | testbench `test=latency` |
+| Cells | tile about 38,000, top about 32,000 | tile 15,064 at nine lanes (`LANES` at the top of its range), top 28,477 | lanes_9 at ea65ea8 |
+| Insertion delay and skew in a tile | 380 ps, 60 ps | 149 ps, 17 ps | tile_signoff_1 |
+| Insertion delay and skew across the block | 640 ps, 120 ps | 414 ps, 56.5 ps at SS (placement wires, not yet signed off) | top_cts_1 |
+| Static drop per rail | 3% (1% tile, 2% top) | tile 0.28%; top not yet measured | tile_signoff_1 |
+| Outline | 1.5:1, tiles in two rows of four, channels at most 12 um | 330.5 x 220.3 um, 6 um channels | lanes_9 |
+| Utilization | 70% in the tiles, 63% for the top | tiles 70% at the floorplan; top cells fill 48% of the band and 21% of the die's free area | lanes_9 |
+| Scan chains | at most 500 flops | 282 in a tile, 367 at the top | scan_shift_1 |
+| SLVT at closure | at most 28% a level | tile 11.0%, top 3.7% after placement | lanes_9 |
+| Leakage ECO | at least 35% RVT, at most 28% SLVT | not started | |
+| Sign-off | SIGNOFF PASS at both levels | tile: every layout, deck and timing check passes; top: open | tile_signoff_1, top_route_1 |
+
+Run names refer to [runs/](runs/runs.rst), where each record gives the commit and command that made
+its figures.
+
+## Building and testing
+
+The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's function checks
+(lock, design, bench, coverage, mutants) at both levels, the model's arithmetic check, the flow at full
+size through detailed routing and GDS at both levels, equivalence of each routed netlist to the RTL, the
+routed check (router violations, wiring faults and slack against `signoff/pending`), the sign-off
+command's early constraint check on each placed layout, the floorplan and scan check, the scan shift and
+reset simulations, and a bad input for each of the project's own checks, and ends with a count of
+passed and failed steps.
+
+| target | what it builds |
+|---|---|
+| `make LEVEL=bdc_tile place` | tile synthesis, floorplan with scan flops and power grid, placement with chains stitched |
+| `make views` | the tile's abstract and its SS, TT and FF timing views |
+| `make LEVEL=bdc_top place` | the top, with the tile as a hardened block |
+| `make LEVEL=<level> cts`, `final`, `gds` | clock tree, routing to the final database, GDS |
+| `make LEVEL=<level> check-routed` | router violations, wiring faults and slack against the pending list |
+| `make LEVEL=<level> equivalence` | the placed netlist proved equal to the RTL |
+| `make LEVEL=<level> check-floorplan` | floorplan and scan targets of the placed layout |
+| `make LEVEL=<level> scan-sim` | a pattern shifted through every chain of the placed netlist |
+| `make reset-sim` | no control output unknown after reset, four-state |
+| `make model-check` | the model's arithmetic against exact fractions |
+
+`build/` may be a link to a cache folder. A stage reruns when the content of its inputs changes.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: `signoff run
+signoff/bdc_tile.toml` and `signoff run signoff/bdc_top.toml` judge each level, and only SIGNOFF PASS
+counts as signed off. Open items stand in `signoff/pending`. Synthesis, layout, simulation and
+equivalence tools, their versions and the step each one runs are listed in [tools/](tools/README.rst).
+OpenROAD draws the layout pictures, Verilator runs the testbench for the sign-off command, and Python
+with NumPy runs the model check.
