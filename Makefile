@@ -172,3 +172,103 @@ check-routed-fault:
 # the README's picture of the routed top, from the flow's own picture
 readme-picture: build/bdc_top/reports/final.png
 	convert $< -resize 640x -colors 64 PNG8:doc/img/bdc_top_routed.png
+
+# own checks of the routed levels, flat where the block is timed whole
+include tools/checks.mk
+
+.PHONY: clock-report clock-report-fault flat-timing flat-timing-fault vt-leakage vt-leakage-fault \
+	check-views check-views-fault
+
+CHECKS ?= build/checks
+TOP_DIR ?= build/bdc_top
+TILE_DIR ?= build/bdc_tile
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(1) TILE_DIR=$(2)
+
+# a session that fails, or ends without its summary line, fails the target
+clock_session = CORNER=$(1) MODE=$(2) OUT=$(CHECKS)/$(5)clock_$(2)_$(1).txt $(call flat_env,$(3),$(4)) \
+	$(call check_session,scripts/clock_report.tcl,$(CHECKS)/$(5)clock_$(2)_$(1).log); \
+	grep -E '^(pass|FAIL|insertion_min_ps) ' $(CHECKS)/$(5)clock_$(2)_$(1).log; \
+	grep -q "^clock report $(2) $(1): 0 failures" $(CHECKS)/$(5)clock_$(2)_$(1).log
+
+clock-report:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in ss ff; do \
+		for mode in func shift; do \
+			echo "clock $$mode $$corner"; \
+			$(call clock_session,$$corner,$$mode,$(TOP_DIR),$(TILE_DIR)) || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# every clock buffer of the tile swapped for the weakest buffer of the kit
+clock-report-fault:
+	@mkdir -p $(CHECKS)/fault_tree
+	sed -E 's/^( *)BUFx12_ASAP7_75t_L (clkbuf_)/\1HB1xp67_ASAP7_75t_R \2/' $(TILE_DIR)/final.v >$(CHECKS)/fault_tree/final.v
+	cp $(TILE_DIR)/final.spef $(CHECKS)/fault_tree/final.spef
+	@grep -q 'HB1xp67_ASAP7_75t_R clkbuf_' $(CHECKS)/fault_tree/final.v
+	@if $(call clock_session,ss,func,$(TOP_DIR),$(CHECKS)/fault_tree,fault_); then \
+		echo "clock-report-fault: the slow tile tree passed"; exit 1; \
+	fi
+	@grep -q '^FAIL tile_skew_max_ps' $(CHECKS)/fault_clock_func_ss.log
+	@echo "clock-report-fault: the slow tile tree was caught"
+
+flat_session = CORNER=$(1) OUT=$(CHECKS)/$(5)flat_$(1).txt PENDING=$(4) $(call flat_env,$(2),$(3)) \
+	$(call check_session,scripts/flat_timing.tcl,$(CHECKS)/$(5)flat_$(1).log); \
+	grep -E '^(pass|open|FAIL) ' $(CHECKS)/$(5)flat_$(1).log; \
+	grep -q "^flat timing $(1): 0 failures" $(CHECKS)/$(5)flat_$(1).log
+
+flat-timing:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in ss ff; do \
+		$(call flat_session,$$corner,$(TOP_DIR),$(TILE_DIR),signoff/pending) || status=1; \
+	done; \
+	exit $$status
+
+# the tile with every SLVT cell at RVT, and nothing pending
+flat-timing-fault:
+	@mkdir -p $(CHECKS)/fault_vt
+	sed -E 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g' $(TILE_DIR)/final.v >$(CHECKS)/fault_vt/final.v
+	cp $(TILE_DIR)/final.spef $(CHECKS)/fault_vt/final.spef
+	@: >$(CHECKS)/fault_vt/pending
+	@if $(call flat_session,ss,$(TOP_DIR),$(CHECKS)/fault_vt,$(CHECKS)/fault_vt/pending,fault_); then \
+		echo "flat-timing-fault: the slow tile passed"; exit 1; \
+	fi
+	@grep -q '^FAIL bdc_top.flat_setup_ss' $(CHECKS)/fault_flat_ss.log
+	@echo "flat-timing-fault: the slow tile was caught"
+
+vt_session = LEVEL=$(1) NETLIST=$(2) OUT=$(CHECKS)/$(3)vt_$(1).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call check_session,scripts/vt_leakage.tcl,$(CHECKS)/$(3)vt_$(1).log); \
+	grep -E '^(pass|FAIL|note|figure) ' $(CHECKS)/$(3)vt_$(1).log; \
+	grep -q '^threshold check of $(1): 0 failures' $(CHECKS)/$(3)vt_$(1).log
+
+vt-leakage:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	$(call vt_session,bdc_tile,$(TILE_DIR)/final.v) || status=1; \
+	$(call vt_session,bdc_top,$(TOP_DIR)/final.v) || status=1; \
+	exit $$status
+
+# the tile with every RVT cell at SLVT
+vt-leakage-fault:
+	@mkdir -p $(CHECKS)/fault_slvt
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(TILE_DIR)/final.v >$(CHECKS)/fault_slvt/final.v
+	@if $(call vt_session,bdc_tile,$(CHECKS)/fault_slvt/final.v,fault_); then \
+		echo "vt-leakage-fault: the SLVT tile passed"; exit 1; \
+	fi
+	@grep -q '^FAIL slvt' $(CHECKS)/fault_vt_bdc_tile.log
+	@echo "vt-leakage-fault: the SLVT tile was caught"
+
+check-views:
+	python3 scripts/check_views.py $(TILE_DIR)/views/bdc_tile_ss.lib $(TILE_DIR)/views/bdc_tile_ff.lib
+
+# the slow view without its latest clock tree arc
+check-views-fault:
+	@mkdir -p $(CHECKS)/fault_view
+	sed '/timing_type : max_clock_tree_path/d' $(TILE_DIR)/views/bdc_tile_ss.lib >$(CHECKS)/fault_view/bdc_tile_ss.lib
+	@if python3 scripts/check_views.py $(CHECKS)/fault_view/bdc_tile_ss.lib >$(CHECKS)/fault_view/check.log 2>&1; then \
+		echo "check-views-fault: the view without its latency passed"; exit 1; \
+	fi
+	@grep '^FAIL ' $(CHECKS)/fault_view/check.log
+	@echo "check-views-fault: the view without its latency was caught"
