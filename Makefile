@@ -177,7 +177,7 @@ readme-picture: build/bdc_top/reports/final.png
 include tools/checks.mk
 
 .PHONY: clock-report clock-report-fault flat-timing flat-timing-fault vt-leakage vt-leakage-fault \
-	check-views check-views-fault
+	check-views check-views-fault signoff
 
 CHECKS ?= build/checks
 TOP_DIR ?= build/bdc_top
@@ -272,3 +272,39 @@ check-views-fault:
 	fi
 	@grep '^FAIL ' $(CHECKS)/fault_view/check.log
 	@echo "check-views-fault: the view without its latency was caught"
+
+# Every level to GDS, then each sign-off run whole and one at a time, then the own checks.
+# A step that fails is recorded and the rest still run, so the summary shows them all.
+SIGNOFF_STEPS := tile_layout tile_views top_layout signoff_tile signoff_top clock_report flat_timing vt_leakage \
+	check_views scan_sim_tile scan_sim_top reset_sim check_floorplan_tile check_floorplan_top check_routed_tile \
+	check_routed_top equivalence_tile equivalence_top
+step_tile_layout = $(MAKE) LEVEL=bdc_tile final gds
+step_tile_views = $(MAKE) views
+step_top_layout = $(MAKE) LEVEL=bdc_top final gds
+step_signoff_tile = signoff run signoff/bdc_tile.toml
+step_signoff_top = signoff run signoff/bdc_top.toml
+step_clock_report = $(MAKE) clock-report
+step_flat_timing = $(MAKE) flat-timing
+step_vt_leakage = $(MAKE) vt-leakage
+step_check_views = $(MAKE) check-views
+step_scan_sim_tile = $(MAKE) LEVEL=bdc_tile scan-sim
+step_scan_sim_top = $(MAKE) LEVEL=bdc_top scan-sim
+step_reset_sim = $(MAKE) reset-sim
+step_check_floorplan_tile = $(MAKE) LEVEL=bdc_tile check-floorplan
+step_check_floorplan_top = $(MAKE) LEVEL=bdc_top check-floorplan
+step_check_routed_tile = $(MAKE) LEVEL=bdc_tile check-routed
+step_check_routed_top = $(MAKE) LEVEL=bdc_top check-routed
+step_equivalence_tile = $(MAKE) LEVEL=bdc_tile equivalence
+step_equivalence_top = $(MAKE) LEVEL=bdc_top equivalence
+
+signoff:
+	@mkdir -p $(CHECKS)/signoff
+	@rm -f $(CHECKS)/signoff/summary.txt
+	@$(foreach name,$(SIGNOFF_STEPS), \
+		start=$$(date +%s); \
+		if $(step_$(name)) >$(CHECKS)/signoff/$(name).log 2>&1; then result=pass; else result=FAIL; fi; \
+		printf '%-22s %-5s %6d s  %s\n' $(name) $$result $$(($$(date +%s) - start)) \
+			"$$(tail -n 1 $(CHECKS)/signoff/$(name).log)" | tee -a $(CHECKS)/signoff/summary.txt;)
+	@echo
+	@cat $(CHECKS)/signoff/summary.txt
+	@! grep -q '^[a-z_]* *FAIL ' $(CHECKS)/signoff/summary.txt
