@@ -196,7 +196,7 @@ clock-report:
 	for corner in ss ff; do \
 		for mode in func shift; do \
 			echo "clock $$mode $$corner"; \
-			$(call clock_session,$$corner,$$mode,$(TOP_DIR),$(TILE_DIR)) || status=1; \
+			$(call clock_session,$${corner},$${mode},$(TOP_DIR),$(TILE_DIR)) || status=1; \
 		done; \
 	done; \
 	exit $$status
@@ -222,7 +222,7 @@ flat-timing:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for corner in ss ff; do \
-		$(call flat_session,$$corner,$(TOP_DIR),$(TILE_DIR),signoff/pending) || status=1; \
+		$(call flat_session,$${corner},$(TOP_DIR),$(TILE_DIR),signoff/pending) || status=1; \
 	done; \
 	exit $$status
 
