@@ -278,24 +278,24 @@ check-views-fault:
 SIGNOFF_STEPS := tile_layout tile_views top_layout signoff_tile signoff_top clock_report flat_timing vt_leakage \
 	check_views scan_sim_tile scan_sim_top reset_sim check_floorplan_tile check_floorplan_top check_routed_tile \
 	check_routed_top equivalence_tile equivalence_top
-step_tile_layout = $(MAKE) LEVEL=bdc_tile final gds
-step_tile_views = $(MAKE) views
-step_top_layout = $(MAKE) LEVEL=bdc_top final gds
+step_tile_layout = $(MAKE) --no-print-directory LEVEL=bdc_tile final gds
+step_tile_views = $(MAKE) --no-print-directory views
+step_top_layout = $(MAKE) --no-print-directory LEVEL=bdc_top final gds
 step_signoff_tile = signoff run signoff/bdc_tile.toml
 step_signoff_top = signoff run signoff/bdc_top.toml
-step_clock_report = $(MAKE) clock-report
-step_flat_timing = $(MAKE) flat-timing
-step_vt_leakage = $(MAKE) vt-leakage
-step_check_views = $(MAKE) check-views
-step_scan_sim_tile = $(MAKE) LEVEL=bdc_tile scan-sim
-step_scan_sim_top = $(MAKE) LEVEL=bdc_top scan-sim
-step_reset_sim = $(MAKE) reset-sim
-step_check_floorplan_tile = $(MAKE) LEVEL=bdc_tile check-floorplan
-step_check_floorplan_top = $(MAKE) LEVEL=bdc_top check-floorplan
-step_check_routed_tile = $(MAKE) LEVEL=bdc_tile check-routed
-step_check_routed_top = $(MAKE) LEVEL=bdc_top check-routed
-step_equivalence_tile = $(MAKE) LEVEL=bdc_tile equivalence
-step_equivalence_top = $(MAKE) LEVEL=bdc_top equivalence
+step_clock_report = $(MAKE) --no-print-directory clock-report
+step_flat_timing = $(MAKE) --no-print-directory flat-timing
+step_vt_leakage = $(MAKE) --no-print-directory vt-leakage
+step_check_views = $(MAKE) --no-print-directory check-views
+step_scan_sim_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile scan-sim
+step_scan_sim_top = $(MAKE) --no-print-directory LEVEL=bdc_top scan-sim
+step_reset_sim = $(MAKE) --no-print-directory reset-sim
+step_check_floorplan_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile check-floorplan
+step_check_floorplan_top = $(MAKE) --no-print-directory LEVEL=bdc_top check-floorplan
+step_check_routed_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile check-routed
+step_check_routed_top = $(MAKE) --no-print-directory LEVEL=bdc_top check-routed
+step_equivalence_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile equivalence
+step_equivalence_top = $(MAKE) --no-print-directory LEVEL=bdc_top equivalence
 
 signoff:
 	@mkdir -p $(CHECKS)/signoff
@@ -304,7 +304,7 @@ signoff:
 		start=$$(date +%s); \
 		if $(step_$(name)) >$(CHECKS)/signoff/$(name).log 2>&1; then result=pass; else result=FAIL; fi; \
 		printf '%-22s %-5s %6d s  %s\n' $(name) $$result $$(($$(date +%s) - start)) \
-			"$$(tail -n 1 $(CHECKS)/signoff/$(name).log)" | tee -a $(CHECKS)/signoff/summary.txt;)
-	@echo
-	@cat $(CHECKS)/signoff/summary.txt
-	@! grep -q '^[a-z_]* *FAIL ' $(CHECKS)/signoff/summary.txt
+			"$$(grep -v '^make' $(CHECKS)/signoff/$(name).log | tail -n 1)" | tee -a $(CHECKS)/signoff/summary.txt;)
+	@failed=$$(grep -c '^[a-z_]* *FAIL ' $(CHECKS)/signoff/summary.txt); \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(CHECKS)/signoff"; \
+	test $$failed -eq 0
