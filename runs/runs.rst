@@ -27,6 +27,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `top_route_1`_                route         +33.0      0.0         -4.3 FF    29          0      6894, top cells
 `scan_shift_1`_               scan sim      n/a        n/a         n/a        n/a         n/a    n/a
 `reset_x_1`_                  reset sim     n/a        n/a         n/a        n/a         n/a    n/a
+`own_checks_1`_               own checks    +9.3 flat  n/a         -22.4      n/a         n/a    n/a
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -45,3 +46,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _top_route_1: top_route_1.rst
 .. _scan_shift_1: scan_shift_1.rst
 .. _reset_x_1: reset_x_1.rst
+.. _own_checks_1: own_checks_1.rst
