@@ -1,0 +1,17 @@
+name,figure,value
+bdc_tile,bench_cycles,3215
+bdc_tile,bench_measure_end_ns,4423.4
+bdc_tile,bench_measure_start_ns,1556.5
+bdc_tile,bench_survivors_per_cycle,0.893
+bdc_tile,cell_area_um2,2474.63
+bdc_tile,core_area_um2,3309.31
+bdc_tile,die_area_um2,3567.9
+bdc_tile,excepted_endpoints,0
+bdc_tile,exceptions,2
+bdc_tile,hold_slack_ns,0.005731
+bdc_tile,period_ns,0.8928
+bdc_tile,power_mw,6.33206
+bdc_tile,setup_slack_ns,0.032624
+bdc_tile,synth_cells,15064
+bdc_tile,timed_endpoints,14426
+bdc_tile,wire_length_um,60110.9
