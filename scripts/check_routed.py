@@ -27,10 +27,10 @@ def pending_keys(path):
 
 
 def listed(keys, level, check, item):
-    """A sign-off key (LEVEL:CHECK:ITEM, either side may hold *), or the project's own LEVEL.CHECK."""
+    """A sign-off key (LEVEL:CHECK:ITEM, where the key may hold *), or the project's own LEVEL.CHECK."""
     wanted = f"{level}:{check}:{item}" if item else f"{level}.{check}"
     for key in keys:
-        if fnmatch.fnmatch(wanted, key) or fnmatch.fnmatch(key, wanted) or key == f"{level}:{check}":
+        if fnmatch.fnmatch(wanted, key) or key == f"{level}:{check}":
             return key
     return None
 
@@ -55,12 +55,12 @@ def main():
 
     # every figure that the check needs must be there and be a number
     needed = {
-        "router_violations": ("routing", "rules/*", lambda value: value == 0),
+        "router_violations": ("routing", "rules/router", lambda value: value == 0),
         "wiring_faults": ("wiring_faults", None, lambda value: value == 0),
-        "setup_wns_ss_ps": ("slack", "setup/func/*", lambda value: value >= 0),
-        "hold_wns_ss_ps": ("slack", "hold/func/*", lambda value: value >= 0),
-        "setup_wns_ff_ps": ("slack", "setup/func/*", lambda value: value >= 0),
-        "hold_wns_ff_ps": ("slack", "hold/func/*", lambda value: value >= 0),
+        "setup_wns_ss_ps": ("slack", "setup/func/SS", lambda value: value >= 0),
+        "hold_wns_ss_ps": ("slack", "hold/func/SS", lambda value: value >= 0),
+        "setup_wns_ff_ps": ("slack", "setup/func/FF", lambda value: value >= 0),
+        "hold_wns_ff_ps": ("slack", "hold/func/FF", lambda value: value >= 0),
     }
     failures = 0
     for name, (check, item, good) in needed.items():
