@@ -6,6 +6,11 @@ set layer_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.1}
 set route_setup_margin 5
 set route_hold_margin 8
 
+# Hold uncertainty at the memories and at registers behind the input ports while hold is
+# repaired, in ps, in place of the constraints' 8. Their hold read 13 ps worse on extracted
+# wires than on global routes, and sign-off reads it 2 to 4 ps worse again.
+set route_edge_hold_uncertainty 22
+
 set route_seed 1
 
 # fillers only, since decaps after routing can break spacing to wires

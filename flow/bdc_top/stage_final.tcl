@@ -10,6 +10,10 @@ write_verilog -remove_cells {FILLER*} $build/final.v
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+read_port_budgets
+
+# the constraints' loads are timed right only once the wires are read again
+read_spef $build/final.spef
 
 report_stage final
 foreach corner $corners {

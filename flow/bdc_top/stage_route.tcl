@@ -20,6 +20,7 @@ save_stage routed
 # timing on extracted wires, after the database is saved, since extraction drops the
 # router's patches
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+read_port_budgets
 report_stage routed
 set summary [open $build/reports/routed_summary.txt a]
 puts $summary "router_violations $violations"
