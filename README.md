@@ -20,28 +20,29 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 at full size with all 22 macros, the testbench (eleven runs, 100% line and branch coverage at both
 levels, mutants caught above the bars), and both levels synthesized, placed with scan, clocked, routed
 and streamed to GDS at 892.8 ps. The tile's whole sign-off run passes every layout, deck and timing
-check. Open: hold at the top misses by up to 7.8 ps on port inputs and one memory, the top's whole
-sign-off run, the M7 placement of the clock trunk, the RTL freeze, the
-hand-off views and the leakage ECO. Each open sign-off item stands in `signoff/pending`.
+check. Open: the top's whole sign-off run on its current layout, hold on the top's port inputs in flat
+timing across the levels, the M7 routing of the clock trunk, the RTL freeze, the hand-off views and the
+leakage ECO. Each open item stands in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +32.6 ps, hold +5.7 ps at FF; top: setup +56.0 ps at SS, hold -2.7 ps at SS and -7.8 ps at FF (open) | tile_signoff_1, top_route_1 |
+| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +32.6 ps, hold +5.7 ps at FF; top: setup +21.8 ps at SS, hold +7.1 ps at FF (sign-off's slack check); flat across the levels hold misses by 22.4 ps on port inputs (open) | tile_signoff_1, top_hold_1, own_checks_1 |
 | Sustained issue rate | at least 0.8 survivors a cycle | 0.893 | testbench `test=workload`, sign-off bench check at 0f300be |
 | Wavelet to accumulator | at most 18 cycles | 12 on a hit, 13 after a miss, 16 for an opening pair | testbench `test=latency` |
 | Cells | tile about 38,000, top about 32,000 | tile 15,064 at nine lanes (`LANES` at the top of its range), top 28,477 | lanes_9 at ea65ea8 |
 | Insertion delay and skew in a tile | 380 ps, 60 ps | 149 ps, 17 ps | tile_signoff_1 |
-| Insertion delay and skew across the block | 640 ps, 120 ps | 414 ps, 56.5 ps at SS (placement wires, not yet signed off) | top_cts_1 |
+| Insertion delay and skew across the block | 640 ps, 120 ps | 460.2 ps, 108.9 ps at SS, flat on the routed levels | own_checks_1 |
 | Static drop per rail | 3% (1% tile, 2% top) | tile 0.28%; top not yet measured | tile_signoff_1 |
 | Outline | 1.5:1, tiles in two rows of four, channels at most 12 um | 330.5 x 220.3 um, 6 um channels | lanes_9 |
 | Utilization | 70% in the tiles, 63% for the top | tiles 70% at the floorplan; top cells fill 48% of the band and 21% of the die's free area | lanes_9 |
 | Scan chains | at most 500 flops | 282 in a tile, 367 at the top | scan_shift_1 |
-| SLVT at closure | at most 28% a level | tile 11.0%, top 3.7% after placement | lanes_9 |
-| Leakage ECO | at least 35% RVT, at most 28% SLVT | not started | |
+| SLVT at closure | at most 28% a level | tile 10.9%, top 7.7% on the routed levels | own_checks_1 |
+| Leakage ECO | at least 35% RVT, at most 28% SLVT, TT leakage before and after | not started; before: RVT 56.0% and 82.4%, TT leakage 27.9 uW a tile and 62.1 uW for the top's cells, 2,836 uW for the memories | own_checks_1 |
 | Sign-off | SIGNOFF PASS at both levels | tile: every layout, deck and timing check passes; top: open | tile_signoff_1, top_route_1 |
 
 Run names refer to [runs/](runs/runs.rst), where each record gives the commit and command that made
-its figures.
+its figures. The landing checks passed all 29 steps on commit 447f46c from a clean clone in 20 minutes,
+and the picture above is that run's routed top.
 
 ## Building and testing
 
