@@ -76,18 +76,21 @@ their plusargs (``test=NAME``). Rows R13 and R14 come from a second review of th
      - medium
      - ``rst_n`` is registered at its pin, once more for each tile column and inside each tile. The
        interface gives the reset's timing and minimum length.
-     - ``test=reset`` and placed timing of the reset paths.
+     - ``test=reset``, the four-state reset simulation (``make reset-sim``) and routed timing of
+       the reset paths.
    * - R10
      - ``gout_ready`` arrives at 400 ps and would have to stop a 1,024-flop egress chain across the die.
      - medium
      - ``gout_ready`` is registered at its pin and the gout register has a two-entry skid buffer.
-     - ``test=random`` (``gout_ready`` toggled at random) and placed timing of the gout paths.
+     - ``test=random`` and ``test=backpressure`` (``gout_ready`` toggled at random and in patterns)
+       and routed timing of the gout paths.
    * - R11
      - The path from the clk pin to a south tile's clock pin is over 300 um, and repeated M4 to M6
        wire at SS puts the insertion at 636 to 676 ps against the cap of 640 ps.
      - medium
      - An M7 trunk with a double width and spacing rule and low-Vt buffers kept out of the leakage ECO.
-     - The project's clock report at both levels (not built yet).
+     - The project's clock report (``make clock-report``), flat across both routed levels at SS and
+       FF in both modes.
    * - R12
      - The top's own cells fill about 14% of its free area against the 63% starting figure, and tiles
        sized from the plain netlist reach 73% after scan insertion.
