@@ -24,6 +24,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `top_cts_1`_                  clock tree    +4.0       0.0         +8.5       n/a         n/a    6215, top cells
 `tile_route_1`_               route         +25.6      0.0         +6.0 FF    0           0      2490, 75.2%
 `tile_signoff_1`_             sign-off      +32.6      0.0         +5.7 FF    n/a         0      2475, 75.2%
+`tile_signoff_2`_             sign-off      +32.6      0.0         +5.7 FF    n/a         0      2475, SIGNOFF PASS
 `top_route_1`_                route         +33.0      0.0         -4.3 FF    29          0      6894, top cells
 `top_hold_1`_                 route         +21.8      0.0         +7.1 FF    ~400        0      sign-off slack check
 `scan_shift_1`_               scan sim      n/a        n/a         n/a        n/a         n/a    n/a
@@ -44,6 +45,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _top_cts_1: top_cts_1.rst
 .. _tile_route_1: tile_route_1.rst
 .. _tile_signoff_1: tile_signoff_1.rst
+.. _tile_signoff_2: tile_signoff_2.rst
 .. _top_route_1: top_route_1.rst
 .. _top_hold_1: top_hold_1.rst
 .. _scan_shift_1: scan_shift_1.rst

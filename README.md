@@ -16,13 +16,13 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-**Not signed off.** Closed: the specification and its review, the reference model, the RTL of every unit
-at full size with all 22 macros, the testbench (eleven runs, 100% line and branch coverage at both
-levels, mutants caught above the bars), and both levels synthesized, placed with scan, clocked, routed
-and streamed to GDS at 892.8 ps. The tile's whole sign-off run passes every layout, deck and timing
-check. Open: the top's whole sign-off run on its current layout, hold on the top's port inputs in flat
-timing across the levels, the M7 routing of the clock trunk, the RTL freeze, the hand-off views and the
-leakage ECO. Each open item stands in `signoff/pending`.
+**Not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS) and the top does not yet.
+Closed: the specification and its review, the reference model, the RTL of every unit at full size with
+all 22 macros, the testbench (eleven runs, 100% line and branch coverage at both levels, mutants caught
+above the bars), and both levels synthesized, placed with scan, clocked, routed and streamed to GDS at
+892.8 ps. Open: the top's whole sign-off run on its current layout, hold on the top's port inputs in
+flat timing across the levels, the M7 routing of the clock trunk, the RTL freeze, the hand-off views and
+the leakage ECO. Each open item stands in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ leakage ECO. Each open item stands in `signoff/pending`.
 | Scan chains | at most 500 flops | 282 in a tile, 367 at the top | scan_shift_1 |
 | SLVT at closure | at most 28% a level | tile 10.9%, top 7.7% on the routed levels | own_checks_1 |
 | Leakage ECO | at least 35% RVT, at most 28% SLVT, TT leakage before and after | not started; before: RVT 56.0% and 82.4%, TT leakage 27.9 uW a tile and 62.1 uW for the top's cells, 2,836 uW for the memories | own_checks_1 |
-| Sign-off | SIGNOFF PASS at both levels | tile: every layout, deck and timing check passes; top: open | tile_signoff_1, top_route_1 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: open | tile_signoff_2, top_route_1 |
 
 Run names refer to [runs/](runs/runs.rst), where each record gives the commit and command that made
 its figures. The landing checks passed all 29 steps on commit 447f46c from a clean clone in 20 minutes,
