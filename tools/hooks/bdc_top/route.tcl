@@ -1,0 +1,2 @@
+# the trunk's layers again for the detailed router
+source $::env(LAYOUT_HOOKS)/bdc_top/global_route.tcl
