@@ -273,16 +273,18 @@ check-views-fault:
 	@grep '^FAIL ' $(CHECKS)/fault_view/check.log
 	@echo "check-views-fault: the view without its latency was caught"
 
-# Every level to GDS, then each sign-off run whole and one at a time, then the own checks.
-# A step that fails is recorded and the rest still run, so the summary shows them all.
-SIGNOFF_STEPS := tile_layout tile_views top_layout signoff_tile signoff_top clock_report flat_timing vt_leakage \
-	check_views scan_sim_tile scan_sim_top reset_sim check_floorplan_tile check_floorplan_top check_routed_tile \
-	check_routed_top equivalence_tile equivalence_top
+# Every level to GDS, then each sign-off run whole, then the own checks. The tile's sign-off
+# run goes beside the top's layout, which needs only the tile's views, and the top's run
+# waits for both, since it reads the tile's verdict. A step that fails is recorded and the
+# rest still run, so the summary shows them all.
+SIGNOFF_CHECKS := clock_report flat_timing vt_leakage check_views scan_sim_tile scan_sim_top reset_sim \
+	check_floorplan_tile check_floorplan_top check_routed_tile check_routed_top equivalence_tile equivalence_top
+SIGNOFF_STEPS := tile_layout tile_views top_layout signoff_tile signoff_top $(SIGNOFF_CHECKS)
 step_tile_layout = $(MAKE) --no-print-directory LEVEL=bdc_tile final gds
 step_tile_views = $(MAKE) --no-print-directory views
 step_top_layout = $(MAKE) --no-print-directory LEVEL=bdc_top final gds
-step_signoff_tile = signoff run signoff/bdc_tile.toml
-step_signoff_top = signoff run signoff/bdc_top.toml
+step_signoff_tile = signoff run signoff/bdc_tile.toml -j 8 --record
+step_signoff_top = signoff run signoff/bdc_top.toml -j 8 --record
 step_clock_report = $(MAKE) --no-print-directory clock-report
 step_flat_timing = $(MAKE) --no-print-directory flat-timing
 step_vt_leakage = $(MAKE) --no-print-directory vt-leakage
@@ -297,14 +299,19 @@ step_check_routed_top = $(MAKE) --no-print-directory LEVEL=bdc_top check-routed
 step_equivalence_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile equivalence
 step_equivalence_top = $(MAKE) --no-print-directory LEVEL=bdc_top equivalence
 
+signoff_step = start=$$(date +%s); \
+	if $(step_$(1)) >$(CHECKS)/signoff/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+	printf '%-22s %-5s %6d s  %s\n' $(1) $$result $$(($$(date +%s) - start)) \
+		"$$(grep -v '^make' $(CHECKS)/signoff/$(1).log | tail -n 1)" | tee -a $(CHECKS)/signoff/summary.txt
+
 signoff:
 	@mkdir -p $(CHECKS)/signoff
 	@rm -f $(CHECKS)/signoff/summary.txt
-	@$(foreach name,$(SIGNOFF_STEPS), \
-		start=$$(date +%s); \
-		if $(step_$(name)) >$(CHECKS)/signoff/$(name).log 2>&1; then result=pass; else result=FAIL; fi; \
-		printf '%-22s %-5s %6d s  %s\n' $(name) $$result $$(($$(date +%s) - start)) \
-			"$$(grep -v '^make' $(CHECKS)/signoff/$(name).log | tail -n 1)" | tee -a $(CHECKS)/signoff/summary.txt;)
+	@$(call signoff_step,tile_layout)
+	@$(call signoff_step,tile_views)
+	@( $(call signoff_step,signoff_tile) ) & ( $(call signoff_step,top_layout) ); wait
+	@$(call signoff_step,signoff_top)
+	@$(foreach name,$(SIGNOFF_CHECKS),$(call signoff_step,$(name));)
 	@failed=$$(grep -c '^[a-z_]* *FAIL ' $(CHECKS)/signoff/summary.txt); \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(CHECKS)/signoff"; \
 	test $$failed -eq 0

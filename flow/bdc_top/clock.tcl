@@ -5,6 +5,15 @@ set clock_max_skew 40
 set memory_buffer BUFx12_ASAP7_75t_L
 set memory_reach 80
 
+# buffers that hold a tile's clock pin back, at most this many, and the stage delay
+# guessed before the first one is timed
+set tile_delay_buffer BUFx12_ASAP7_75t_L
+set tile_delay_stages 4
+set tile_delay_stage 15
+# Routed, the registers' leaf wires read 22 ps later than on the M5 estimate and the tiles'
+# pins 0 to 10 ps later, so the tiles aim this far past the estimated mean.
+set tile_delay_lead 12
+
 # trunk: LVT buffers under their own prefix and dont_touch, on M7 at double width and spacing
 set trunk_prefix clk_trunk_
 set trunk_layer M7
@@ -13,6 +22,40 @@ set trunk_rule clock_trunk
 # limits of the block at SS
 set clock_insertion_limit 640
 set clock_skew_limit 120
+
+# the tile's insertion as its view gives it, against the slew at its clock pin
+proc view_tables {path} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set templates [dict create scalar {0 1}]
+  foreach {all name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+    dict set templates $name [split $index ,]
+  }
+  set start [string first {pin("clk")} $text]
+  set tables [dict create]
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type" $text $start]
+    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
+    set values [split $values ,]
+    if {$template eq "scalar"} {
+      lappend values [lindex $values 0]
+    }
+    dict set tables $type [list [dict get $templates $template] $values]
+  }
+  return $tables
+}
+
+proc table_value {table slew} {
+  lassign $table index values
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
 
 # Later stages and the clock report read only the settings above: the tree itself is
 # built by the clock tree stage alone.
@@ -143,18 +186,22 @@ proc middle_arrival {pin} {
   return ""
 }
 
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set time [middle_arrival $pin]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  expr {$total / $count}
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set total 0.0
-set count 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set time [middle_arrival $pin]
-  if {$time ne ""} {
-    set total [expr {$total + $time}]
-    incr count
-  }
-}
-set target [expr {$total / $count}]
+set target [register_mean]
 
 set sources {}
 foreach tier [clock_levels] {
@@ -219,3 +266,56 @@ foreach net [concat $trunk_nets $memory_nets] {
 }
 puts "clock: trunk of $index buffers on [llength $trunk_nets] nets"
 estimate_parasitics -placement
+
+# tiles' clock pins held back to the registers' mean
+# tiles' clock pins held back to the registers' mean
+# The tree builder places a tile's pin by the insertion that its view gives, which left the
+# tiles' flops 17 to 42 ps ahead of the top's mean arrival. Port budgets count from that mean,
+# and flat timing counts the tiles' flops in it, so each pin gets buffers in front of it
+# until its flops' middle arrival, pin plus view, comes within half a stage of the mean.
+proc tile_flops_middle {tile tables} {
+  set pin [get_pins $tile/clk]
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  set slew [get_property $pin slew_max]
+  set inner_min [table_value [dict get $tables min_clock_tree_path] $slew]
+  set inner_max [table_value [dict get $tables max_clock_tree_path] $slew]
+  expr {($early + $inner_min + $late + $inner_max) / 2}
+}
+
+set tile_tables [view_tables build/bdc_tile/views/bdc_tile_ss.lib]
+set register_target [expr {[register_mean] + $tile_delay_lead}]
+set delay_master [[ord::get_db] findMaster $tile_delay_buffer]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "bdc_tile"} {
+    continue
+  }
+  set tile [$inst getName]
+  set pin [$inst findITerm clk]
+  set before [tile_flops_middle $tile $tile_tables]
+  set middle $before
+  set stage $tile_delay_stage
+  set added 0
+  while {$register_target - $middle > $stage / 2 && $added < $tile_delay_stages} {
+    set parent [$pin getNet]
+    set driver [[$parent getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block $delay_master clk_tile_delay_${tile}_$added]
+    set net [odb::dbNet_create $block clk_tile_${tile}_$added]
+    $net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    estimate_parasitics -placement
+    set now [tile_flops_middle $tile $tile_tables]
+    set stage [expr {$now - $middle}]
+    set middle $now
+    incr added
+  }
+  puts [format "clock: %s flops at %.1f ps, %.1f after %d buffers, registers' mean %.1f" \
+    $tile $before $middle $added $register_target]
+}

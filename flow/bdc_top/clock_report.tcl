@@ -35,40 +35,6 @@ set_wire_rc -clock -layer $clock_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the tile's insertion as its view gives it, against the slew at its clock pin
-proc view_tables {path} {
-  set source [open $path]
-  set text [read $source]
-  close $source
-  set templates [dict create scalar {0 1}]
-  foreach {all name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
-    dict set templates $name [split $index ,]
-  }
-  set start [string first {pin("clk")} $text]
-  set tables [dict create]
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $type" $text $start]
-    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
-    set values [split $values ,]
-    if {$template eq "scalar"} {
-      lappend values [lindex $values 0]
-    }
-    dict set tables $type [list [dict get $templates $template] $values]
-  }
-  return $tables
-}
-
-proc table_value {table slew} {
-  lassign $table index values
-  set last [expr {[llength $index] - 2}]
-  for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
-  set x0 [lindex $index $i]
-  set x1 [lindex $index [expr {$i + 1}]]
-  set y0 [lindex $values $i]
-  set y1 [lindex $values [expr {$i + 1}]]
-  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-}
-
 proc arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {

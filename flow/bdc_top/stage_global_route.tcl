@@ -6,6 +6,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+run_hook global_route
+
 # the router writes a congestion report only where it leaves overflow
 set congestion $build/reports/global_route_congestion.rpt
 file delete $congestion ${congestion}.repair

@@ -2,7 +2,10 @@ source flow/bdc_top/routing.tcl
 
 open_top_stage global_route
 
+run_hook route
+
 detailed_route -output_drc $build/reports/routed_drc.rpt -or_seed $route_seed -verbose 1
+run_hook routed
 
 filler_placement $filler_cells
 global_connect

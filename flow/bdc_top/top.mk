@@ -7,14 +7,14 @@ TILE_VIEWS := build/bdc_tile/views/bdc_tile.lef $(foreach corner,ss tt ff,build/
 views: $(TILE_VIEWS)
 
 # one session a corner, so that each view carries only its own corner's delays
-build/bdc_tile/views/bdc_tile_%.lib: build/bdc_tile/placed.odb flow/bdc_tile/views.tcl constraints/bdc_tile.func.sdc
+build/bdc_tile/views/bdc_tile_%.lib: build/bdc_tile/final.odb flow/bdc_tile/views.tcl constraints/bdc_tile.func.sdc
 	@mkdir -p $(@D) build/bdc_tile/logs
 	CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_splash -threads $(THREADS) flow/bdc_tile/views.tcl \
 		>build/bdc_tile/logs/views_$*.log 2>&1
 
 build/bdc_tile/views/bdc_tile.lef: build/bdc_tile/views/bdc_tile_ss.lib
 
-top_stage = LEVEL=bdc_top PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_splash -threads $(THREADS) \
+top_stage = LEVEL=bdc_top PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_splash -threads $(THREADS) \
 	flow/bdc_top/stage_$(1).tcl >build/bdc_top/logs/$(1).log 2>&1
 
 build/bdc_top/floorplan.stamp: build/bdc_tile/views/bdc_tile.lef build/bdc_tile/views/bdc_tile_ss.lib
@@ -59,8 +59,10 @@ build/bdc_top/cts.odb: build/bdc_top/cts.stamp
 TOP_ROUTE_FILES := flow/bdc_top/routing.tcl flow/bdc_top/stage_global_route.tcl flow/bdc_top/stage_route.tcl \
 	flow/bdc_top/stage_final.tcl
 
-build/bdc_top/global_route.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_global_route.tcl $(TILE_VIEWS)
-build/bdc_top/routed.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_route.tcl $(TILE_VIEWS)
+TOP_HOOKS := $(wildcard $(LAYOUT_HOOKS)/bdc_top/*.tcl)
+
+build/bdc_top/global_route.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_global_route.tcl $(TILE_VIEWS) $(TOP_HOOKS)
+build/bdc_top/routed.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_route.tcl $(TILE_VIEWS) $(TOP_HOOKS)
 build/bdc_top/final.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_final.tcl $(TILE_VIEWS)
 
 build/bdc_top/global_route.odb: build/bdc_top/global_route.stamp

@@ -95,3 +95,16 @@ proc report_stage {name} {
   puts $summary "utilization [format %.1f%% [expr {100.0 * $area / $core_area}]]"
   close $summary
 }
+
+# settings of the layout tool's own, kept with the tools and sourced where a stage names them
+proc run_hook {name} {
+  global level
+  if {![info exists ::env(LAYOUT_HOOKS)]} {
+    return
+  }
+  set path $::env(LAYOUT_HOOKS)/$level/$name.tcl
+  if {[file exists $path]} {
+    puts "hook: $path"
+    uplevel #0 [list source $path]
+  }
+}
