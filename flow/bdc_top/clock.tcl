@@ -14,7 +14,7 @@ set tile_delay_stage 15
 # pins 0 to 10 ps later, so the tiles aim this far past the estimated mean.
 set tile_delay_lead 12
 
-# trunk: LVT buffers under their own prefix and dont_touch, on M7 at double width and spacing
+# trunk: LVT buffers under their own prefix and dont_touch, on M6 and M7 at double spacing
 set trunk_prefix clk_trunk_
 set trunk_layer M7
 set trunk_rule clock_trunk
@@ -243,7 +243,9 @@ foreach net $memory_nets {
 estimate_parasitics -placement
 
 # trunk
-create_ndr -name $trunk_rule -width *2 -spacing *2
+# The kit allows M6 and M7 wires of 0.032 um and then 0.16 um, so the rule doubles the spacing
+# alone. At double width the router kept the least width and dropped the spacing as well.
+create_ndr -name $trunk_rule -spacing *2
 set trunk_nets {}
 set index 0
 foreach tier [clock_levels] {

@@ -11,6 +11,10 @@ set route_hold_margin 8
 # wires than on global routes, and sign-off reads it 2 to 4 ps worse again.
 set route_edge_hold_uncertainty 22
 
+# hold slack that the repair on extracted wires aims for, in ps, since sign-off reads hold
+# 2 to 4 ps worse than the flow
+set routed_hold_margin 6
+
 set route_seed 1
 
 # fillers only, since decaps after routing can break spacing to wires

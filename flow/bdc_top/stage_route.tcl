@@ -2,6 +2,11 @@ source flow/bdc_top/routing.tcl
 
 open_top_stage global_route
 
+# port budgets from the registers that the global routes pick, for the router and for the
+# repair on its extracted wires
+estimate_parasitics -global_routing
+read_port_budgets
+
 run_hook route
 
 detailed_route -output_drc $build/reports/routed_drc.rpt -or_seed $route_seed -verbose 1
