@@ -1,7 +1,12 @@
 # tree of LVT BUFx12, clock wires estimated on M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_layer M5
-set clock_max_skew 40
+# Clusters of 16 registers within 30 um, and a tight skew aim: with one cluster of 64 to 74
+# registers behind each clock gate, the mask unit's gated registers came 30 to 60 ps late
+# once routed, and 99 to 131 registers missed the port skew limit of 44.6 ps.
+set clock_max_skew 25
+set clock_cluster_size 16
+set clock_cluster_diameter 30
 set memory_buffer BUFx12_ASAP7_75t_L
 set memory_reach 80
 
@@ -82,7 +87,8 @@ foreach inst [$block getInsts] {
 
 # The tiles' views carry their insertion (min and max clock tree path), which the tree
 # builder reads, so a tile's pin is balanced to arrive that much ahead of the top's flops.
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew -apply_ndr none
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew -apply_ndr none \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
