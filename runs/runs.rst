@@ -30,6 +30,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `scan_shift_1`_               scan sim      n/a        n/a         n/a        n/a         n/a    n/a
 `reset_x_1`_                  reset sim     n/a        n/a         n/a        n/a         n/a    n/a
 `own_checks_1`_               own checks    +9.3 flat  n/a         -22.4      n/a         n/a    n/a
+`top_clock_1`_                route trials  +2.7       0.0         +6.3 FF    n/a         0      port skew 23.3 ps at SS
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -51,3 +52,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _scan_shift_1: scan_shift_1.rst
 .. _reset_x_1: reset_x_1.rst
 .. _own_checks_1: own_checks_1.rst
+.. _top_clock_1: top_clock_1.rst
