@@ -48,7 +48,6 @@ module bdc_mask
 );
 
   localparam int WAITING_DEPTH = 8;
-  localparam int BANK_DEPTH = 2;
   localparam int WORD_BITS = 8 + 2 + 64;
 
   // pin register
@@ -145,17 +144,11 @@ module bdc_mask
     end
   end
 
-  // per bank write queues
+  // one waiting write per bank
   logic [MASK_BANKS-1:0]       bank_room;
-  logic [MASK_BANKS-1:0][1:0]  bank_count;
-  logic [MASK_BANKS-1:0][7:0]  bank_address [BANK_DEPTH];
-  logic [MASK_BANKS-1:0][63:0] bank_data [BANK_DEPTH];
-
-  always_comb begin
-    for (int b = 0; b < MASK_BANKS; b++) begin
-      bank_room[b] = bank_count[b] < 2'(BANK_DEPTH);
-    end
-  end
+  logic [MASK_BANKS-1:0]       bank_valid;
+  logic [MASK_BANKS-1:0][7:0]  bank_address;
+  logic [MASK_BANKS-1:0][63:0] bank_data;
 
   assign apply[0] = candidate_valid[0] && !apply_block[0] && bank_room[candidate_bank[0]];
   assign apply[1] = apply[0]
@@ -233,39 +226,30 @@ module bdc_mask
   logic [3:0][63:0] bank_merged;
   logic [3:0][63:0] fill_word;
 
-  // waiting writes to the filled sample go over the bank data, newest first.
-  // the choice is made when the fill starts: no write retires then, and none
-  // is applied, because every waiting word is newer than the head
-  logic [MASK_BANKS-1:0][BANK_DEPTH-1:0]      merge_match;
-  logic [MASK_BANKS-1:0][BANK_DEPTH-1:0]      merge_select;
-  logic [1:0][3:0]                            fill_bank_select;
-  logic [1:0][63:0]                           head_any_bit;
-  logic [1:0][63:0]                           fill_bit_select;
-  logic [1:0][MASK_BANKS-1:0][BANK_DEPTH-1:0] entry_bit;
-  logic [1:0][MASK_BANKS-1:0][BANK_DEPTH-1:0] fill_entry_bit;
+  // a waiting write to the filled sample goes over the bank data. The choice
+  // is made when the fill starts: no write retires then, and none is applied,
+  // because every waiting word is newer than the head
+  logic [MASK_BANKS-1:0]            merge_match;
+  logic [MASK_BANKS-1:0]            merge_select;
+  logic [1:0][3:0]                  fill_bank_select;
+  logic [1:0][63:0]                 head_any_bit;
+  logic [1:0][63:0]                 fill_bit_select;
+  logic [1:0][MASK_BANKS-1:0]       entry_bit;
+  logic [1:0][MASK_BANKS-1:0]       fill_entry_bit;
 
   always_comb begin
     for (int b = 0; b < MASK_BANKS; b++) begin
-      for (int e = 0; e < BANK_DEPTH; e++) begin
-        merge_match[b][e] = 2'(e) < bank_count[b] && bank_address[e][b] == launch_sample;
-        for (int later = e + 1; later < BANK_DEPTH; later++) begin
-          if (2'(later) < bank_count[b] && bank_address[later][b] == launch_sample) begin
-            merge_match[b][e] = 1'b0;
-          end
-        end
-      end
+      merge_match[b] = bank_valid[b] && bank_address[b] == launch_sample;
     end
   end
 
-  // the waiting entries hold still from the launch to the fill, so their bits
+  // the waiting writes hold still from the launch to the fill, so their bits
   // at the wavelets' positions are taken at the launch, off the fill's path
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       head_any_bit[w] = head_bit_select[w][0] | head_bit_select[w][1] | head_bit_select[w][2] | head_bit_select[w][3];
       for (int b = 0; b < MASK_BANKS; b++) begin
-        for (int e = 0; e < BANK_DEPTH; e++) begin
-          entry_bit[w][b][e] = |(bank_data[e][b] & head_any_bit[w]);
-        end
+        entry_bit[w][b] = |(bank_data[b] & head_any_bit[w]);
       end
     end
   end
@@ -283,12 +267,7 @@ module bdc_mask
 
   always_comb begin
     for (int b = 0; b < MASK_BANKS; b++) begin
-      bank_merged[b] = bank_read[b];
-      for (int e = 0; e < BANK_DEPTH; e++) begin
-        if (merge_select[b][e]) begin
-          bank_merged[b] = bank_data[e][b];
-        end
-      end
+      bank_merged[b] = merge_select[b] ? bank_data[b] : bank_read[b];
     end
     for (int k = 0; k < 4; k++) begin
       fill_word[k] = bank_merged[2'(k) + fill_sample[1:0]];
@@ -318,12 +297,7 @@ module bdc_mask
         end
       end
       for (int b = 0; b < MASK_BANKS; b++) begin
-        bank_bit = |(bank_read[b] & fill_bit_select[w]);
-        for (int e = 0; e < BANK_DEPTH; e++) begin
-          if (merge_select[b][e]) begin
-            bank_bit = fill_entry_bit[w][b][e];
-          end
-        end
+        bank_bit = merge_select[b] ? fill_entry_bit[w][b] : |(bank_read[b] & fill_bit_select[w]);
         fill_bit[w] = fill_bit[w] || (fill_bank_select[w][b] && bank_bit);
       end
       from_fill[w] = undecided[w] && fill_active && sample[w] == fill_sample;
@@ -412,69 +386,54 @@ module bdc_mask
     end
   end
 
-  // mask banks, a fill takes all four and every other bank retires one write
+  // mask banks, a fill takes all four and every other bank retires its write.
+  // A bank that retires takes a new write in the same cycle
   logic [3:0] bank_retire;
   logic [3:0] bank_push;
 
   always_comb begin
     for (int b = 0; b < MASK_BANKS; b++) begin
-      bank_retire[b] = !fill_launch && bank_count[b] != 2'd0;
+      bank_retire[b] = !fill_launch && bank_valid[b];
+      bank_room[b] = !bank_valid[b] || bank_retire[b];
       bank_push[b] = (apply[0] && candidate_bank[0] == 2'(b)) || (apply[1] && candidate_bank[1] == 2'(b));
     end
   end
 
-  for (genvar b = 0; b < MASK_BANKS; b++) begin : g_bank_queue
-    logic [1:0]  slot_after_pop;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_valid <= '0;
+    end else begin
+      bank_valid <= bank_push | (bank_valid & ~bank_retire);
+    end
+  end
+
+  for (genvar b = 0; b < MASK_BANKS; b++) begin : g_bank_write
     logic        push_possible;
     logic        push_second;
-    logic [7:0]  push_address;
-    logic [63:0] push_data;
+    logic        clk_write;
+    logic [7:0]  address;
+    logic [63:0] data;
 
-    assign slot_after_pop = bank_count[b] - 2'(bank_retire[b]);
     assign push_second = apply[1] && candidate_bank[1] == 2'(b);
     assign push_possible = (candidate_valid[0] && candidate_bank[0] == 2'(b))
                         || (candidate_valid[1] && candidate_bank[1] == 2'(b));
-    assign push_address = push_second ? candidate_sample[1] : candidate_sample[0];
-    assign push_data = push_second ? candidate_data[1] : candidate_data[0];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        bank_count[b] <= '0;
-      end else begin
-        bank_count[b] <= slot_after_pop + 2'(bank_push[b]);
+    bdc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_possible),
+      .test_enable (scan_en),
+      .clk_gated   (clk_write)
+    );
+
+    always_ff @(posedge clk_write) begin
+      if (bank_push[b]) begin
+        address <= push_second ? candidate_sample[1] : candidate_sample[0];
+        data <= push_second ? candidate_data[1] : candidate_data[0];
       end
     end
 
-    for (genvar e = 0; e < BANK_DEPTH; e++) begin : g_entry
-      logic        take_push;
-      logic        take_next;
-      logic        clk_entry;
-      logic [7:0]  address;
-      logic [63:0] data;
-
-      assign take_push = bank_push[b] && slot_after_pop == 2'(e);
-      assign take_next = bank_retire[b] && 2'(e + 1) < bank_count[b];
-
-      bdc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (push_possible || bank_count[b] > 2'(e + 1)),
-        .test_enable (scan_en),
-        .clk_gated   (clk_entry)
-      );
-
-      always_ff @(posedge clk_entry) begin
-        if (take_push) begin
-          address <= push_address;
-          data <= push_data;
-        end else if (take_next) begin
-          address <= bank_address[(e + 1) % BANK_DEPTH][b];
-          data <= bank_data[(e + 1) % BANK_DEPTH][b];
-        end
-      end
-
-      assign bank_address[e][b] = address;
-      assign bank_data[e][b] = data;
-    end
+    assign bank_address[b] = address;
+    assign bank_data[b] = data;
   end
 
   logic [3:0]       bank_ce;
@@ -482,8 +441,8 @@ module bdc_mask
 
   always_comb begin
     for (int b = 0; b < MASK_BANKS; b++) begin
-      bank_ce[b] = fill_launch || bank_count[b] != 2'd0;
-      bank_addr[b] = fill_launch ? launch_sample : bank_address[0][b];
+      bank_ce[b] = fill_launch || bank_valid[b];
+      bank_addr[b] = fill_launch ? launch_sample : bank_address[b];
     end
   end
 
@@ -492,7 +451,7 @@ module bdc_mask
     .ce    (bank_ce[0]),
     .we    (bank_retire[0]),
     .addr  (bank_addr[0]),
-    .wdata (bank_data[0][0]),
+    .wdata (bank_data[0]),
     .rdata (bank_read[0])
   );
 
@@ -501,7 +460,7 @@ module bdc_mask
     .ce    (bank_ce[1]),
     .we    (bank_retire[1]),
     .addr  (bank_addr[1]),
-    .wdata (bank_data[0][1]),
+    .wdata (bank_data[1]),
     .rdata (bank_read[1])
   );
 
@@ -510,7 +469,7 @@ module bdc_mask
     .ce    (bank_ce[2]),
     .we    (bank_retire[2]),
     .addr  (bank_addr[2]),
-    .wdata (bank_data[0][2]),
+    .wdata (bank_data[2]),
     .rdata (bank_read[2])
   );
 
@@ -519,7 +478,7 @@ module bdc_mask
     .ce    (bank_ce[3]),
     .we    (bank_retire[3]),
     .addr  (bank_addr[3]),
-    .wdata (bank_data[0][3]),
+    .wdata (bank_data[3]),
     .rdata (bank_read[3])
   );
 

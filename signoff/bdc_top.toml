@@ -30,13 +30,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
-
-[[coverage.exclude]]
-module = "bdc_mask"
-text = ["2'(later) < bank_count[b] && bank_address[later][b] == launch_sample"]
-reason = "a bank write queue never holds two writes, so its second entry is never valid: every bank retires one write in each cycle without a fill launch, and in a launch cycle the launching delta beat is undecided and its apply_block stops every write from being applied"
-
-[[coverage.exclude]]
-module = "bdc_mask"
-text = ["end else if (take_next) begin"]
-reason = "an entry moves up only when a bank holds two writes, which never happens: every bank retires one write in each cycle without a fill launch, and in a launch cycle the launching delta beat is undecided and its apply_block stops every write from being applied"
