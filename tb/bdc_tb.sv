@@ -1108,6 +1108,78 @@ module bdc_tb;
       wait_idle(2000);
       if (model.mask_word[sample][word] !== ~old_word) fail("visibility trial: mask word not written at the pointer");
     end
+
+    backlog_fill_trials();
+  endtask
+
+  // a fill right after a pair of waiting writes, while the word three behind the first waits for the
+  // same bank (word 3 of a sample s = 1 mod 4 and word 2 of s + 1 both lie in bank 0). The fill takes s
+  // itself or another sample of its slot, so later lookups of word 3 read the line or the bank
+  task automatic backlog_fill_trials();
+    int sample;
+    int filled;
+    int neuron;
+    int other [2];
+    logic [63:0] old_word;
+    logic [15:0] value;
+    int gin_left;
+    int mask_left;
+    longint gin_cycles [$];
+    longint mask_cycles [$];
+
+    for (int trial = 0; trial < 8; trial++) begin
+      sample = 4 * below(8) + 1;
+      filled = (trial % 2) ? sample : (sample + 4) % 32;
+      other[0] = (sample + 1 + 4 * below(8)) % 32;
+      other[1] = (sample + 2 + 4 * below(8)) % 32;
+
+      // lines of slots 1 to 3 hold other samples
+      push_gin(single_beat(wavelet((sample + 8) % 32, pick_row(), moderate_bf16())), 0);
+      push_gin(single_beat(wavelet((other[0] + 4) % 32, pick_row(), moderate_bf16())), 0);
+      push_gin(single_beat(wavelet((other[1] + 4) % 32, pick_row(), moderate_bf16())), 0);
+      push_gin(end_beat((sample + 8) % 32), 0);
+      push_gin(end_beat((other[0] + 4) % 32), 0);
+      push_gin(end_beat((other[1] + 4) % 32), 0);
+      push_pointer(4 * sample + 3, 0);
+      wait_idle(2000);
+      settle(8);
+
+      // two misses hold the first two words, and the filling delta is accepted with the third
+      old_word = model.mask_word[sample][3];
+      push_mask(~old_word, 0);
+      push_mask(mask_pattern(50), 0);
+      push_mask(mask_pattern(50), 0);
+      push_mask(old_word, 0);
+      push_gin(pair_beat(wavelet(other[0], pick_row(), moderate_bf16()), wavelet(other[1], pick_row(), moderate_bf16())), 0);
+      push_gin(single_beat(wavelet(filled, pick_row(), moderate_bf16())), 1);
+      gin_cycles.delete();
+      mask_cycles.delete();
+      gin_left = gin_queue.size();
+      mask_left = mask_queue.size();
+      for (int i = 0; i < 12; i++) begin
+        tick();
+        if (gin_queue.size() < gin_left) gin_cycles.push_back(gin_accept_cycle);
+        if (mask_queue.size() < mask_left) mask_cycles.push_back(mask_accept_cycle);
+        gin_left = gin_queue.size();
+        mask_left = mask_queue.size();
+      end
+      if ((gin_cycles.size() != 2) || (mask_cycles.size() != 4) || (gin_cycles[0] != mask_cycles[0]) || (gin_cycles[1] != mask_cycles[2])) begin
+        fail("backlog trial: deltas not accepted with the first and third mask words");
+      end
+
+      // word 3 lookups of the written sample, each with a nonzero delta
+      if (filled != sample) push_gin(end_beat(filled), 0);
+      for (int i = 0; i < 4; i++) begin
+        do neuron = pick_row(); while ((neuron % 4) != 3);
+        do value = moderate_bf16(); while (value[14:0] == 15'h0);
+        push_gin(single_beat(wavelet(sample, neuron, value)), 0);
+      end
+      push_gin(end_beat(sample), 0);
+      push_gin(end_beat(other[0]), 0);
+      push_gin(end_beat(other[1]), 0);
+      wait_idle(2000);
+      if (model.mask_word[sample][3] !== ~old_word) fail("backlog trial: mask word not written at the pointer");
+    end
   endtask
 
   // same-slot survivors issued three cycles apart
