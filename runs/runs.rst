@@ -31,6 +31,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `reset_x_1`_                  reset sim     n/a        n/a         n/a        n/a         n/a    n/a
 `own_checks_1`_               own checks    +9.3 flat  n/a         -22.4      n/a         n/a    n/a
 `top_clock_1`_                route trials  +2.7       0.0         +6.3 FF    n/a         0      port skew 23.3 ps at SS
+`rtl_mask_queue_1`_           synthesis     +6 est.    n/a         n/a        n/a         n/a    4473 top cells, 8497 flops
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -53,3 +54,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _reset_x_1: reset_x_1.rst
 .. _own_checks_1: own_checks_1.rst
 .. _top_clock_1: top_clock_1.rst
+.. _rtl_mask_queue_1: rtl_mask_queue_1.rst
