@@ -177,7 +177,7 @@ readme-picture: build/bdc_top/reports/final.png
 include tools/checks.mk
 
 .PHONY: clock-report clock-report-fault flat-timing flat-timing-fault vt-leakage vt-leakage-fault \
-	check-views check-views-fault signoff
+	check-views check-views-fault power-sources signoff
 
 CHECKS ?= build/checks
 TOP_DIR ?= build/bdc_top
@@ -279,10 +279,11 @@ check-views-fault:
 # rest still run, so the summary shows them all.
 SIGNOFF_CHECKS := clock_report flat_timing vt_leakage check_views scan_sim_tile scan_sim_top reset_sim \
 	check_floorplan_tile check_floorplan_top check_routed_tile check_routed_top equivalence_tile equivalence_top
-SIGNOFF_STEPS := tile_layout tile_views top_layout signoff_tile signoff_top $(SIGNOFF_CHECKS)
+SIGNOFF_STEPS := tile_layout tile_views top_layout power_sources signoff_tile signoff_top $(SIGNOFF_CHECKS)
 step_tile_layout = $(MAKE) --no-print-directory LEVEL=bdc_tile final gds
 step_tile_views = $(MAKE) --no-print-directory views
 step_top_layout = $(MAKE) --no-print-directory LEVEL=bdc_top final gds
+step_power_sources = $(MAKE) --no-print-directory power-sources
 step_signoff_tile = signoff run signoff/bdc_tile.toml -j 8 --record
 step_signoff_top = signoff run signoff/bdc_top.toml -j 8 --record
 step_clock_report = $(MAKE) --no-print-directory clock-report
@@ -299,6 +300,10 @@ step_check_routed_top = $(MAKE) --no-print-directory LEVEL=bdc_top check-routed
 step_equivalence_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile equivalence
 step_equivalence_top = $(MAKE) --no-print-directory LEVEL=bdc_top equivalence
 
+# the top's feed points for the drop check follow its M9 straps, which move with the die
+power-sources:
+	python3 scripts/power_sources.py --def build/bdc_top/final.def --out signoff/bdc_top.power.toml
+
 signoff_step = start=$$(date +%s); \
 	if $(step_$(1)) >$(CHECKS)/signoff/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
 	printf '%-22s %-5s %6d s  %s\n' $(1) $$result $$(($$(date +%s) - start)) \
@@ -309,7 +314,7 @@ signoff:
 	@rm -f $(CHECKS)/signoff/summary.txt
 	@$(call signoff_step,tile_layout)
 	@$(call signoff_step,tile_views)
-	@( $(call signoff_step,signoff_tile) ) & ( $(call signoff_step,top_layout) ); wait
+	@( $(call signoff_step,signoff_tile) ) & ( $(call signoff_step,top_layout); $(call signoff_step,power_sources) ); wait
 	@$(call signoff_step,signoff_top)
 	@$(foreach name,$(SIGNOFF_CHECKS),$(call signoff_step,$(name));)
 	@failed=$$(grep -c '^[a-z_]* *FAIL ' $(CHECKS)/signoff/summary.txt); \
