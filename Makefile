@@ -169,9 +169,10 @@ check-routed:
 check-routed-fault:
 	! python3 scripts/check_routed.py bdc_tile --reports tests/cases/routed_fault
 
-# the README's picture of the routed top, from the flow's own picture
-readme-picture: build/bdc_top/reports/final.png
-	convert $< -resize 640x -colors 64 PNG8:doc/img/bdc_top_routed.png
+# the pictures of the routed levels in doc/img, from the flow's own pictures
+readme-picture: build/bdc_top/reports/final.png build/bdc_tile/reports/final.png
+	convert build/bdc_top/reports/final.png -resize 640x -colors 64 PNG8:doc/img/bdc_top_routed.png
+	convert build/bdc_tile/reports/final.png -resize 640x -colors 64 PNG8:doc/img/bdc_tile_routed.png
 
 # own checks of the routed levels, flat where the block is timed whole
 include tools/checks.mk
