@@ -89,8 +89,10 @@ their plusargs (``test=NAME``). Rows R13 and R14 come from a second review of th
        wire at SS puts the insertion at 636 to 676 ps against the cap of 640 ps.
      - medium
      - An M7 trunk with a double width and spacing rule and low-Vt buffers kept out of the leakage ECO.
+       As built, the trunk's vertical runs are on M7 and its horizontal runs on M6, and its rule
+       doubles the spacing alone, since the kit has no M7 width at twice the least.
      - The project's clock report (``make clock-report``), flat across both routed levels at SS and
-       FF in both modes.
+       FF in both modes. Insertion 467.1 ps and skew 75.6 ps at SS in ``signoff_1``.
    * - R12
      - The top's own cells fill about 14% of its free area against the 63% starting figure, and tiles
        sized from the plain netlist reach 73% after scan insertion.

@@ -219,8 +219,12 @@ targets are 250 ps and 40 ps of skew inside a tile, about 220 ps from the clk pi
 and 600 ps and 100 ps across the block. The top's tree is a balanced trunk from the clk pin to the eight
 tile clock pins and to the top's registers, with the SRAM clock pins on the register tree. The branch to a
 south tile is over 300 um long, which repeated M4 to M6 wire cannot cover within the budget at SS, so the
-trunk is routed on M7 with a double width and spacing rule and uses low-Vt buffers that the leakage ECO
-leaves alone. Each tile's SS and FF Liberty views carry its insertion delay.
+trunk is routed on M7 and uses low-Vt buffers that the leakage ECO leaves alone. M7 runs north to south
+and M8 carries only the grid, so the trunk's east to west runs take M6. The trunk's rule doubles the
+spacing alone, because the kit allows no M6 or M7 wire between 0.032 and 0.16 um wide. Each tile's clock
+pin is buffered so that its flops' mean arrival meets that of the top's registers, and every top
+register lies within 5% of the period (44.6 ps) of that mean. Each tile's SS and FF Liberty views carry
+its insertion delay.
 
 Scan
 ----
