@@ -32,6 +32,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `own_checks_1`_               own checks    +9.3 flat  n/a         -22.4      n/a         n/a    n/a
 `top_clock_1`_                route trials  +2.7       0.0         +6.3 FF    n/a         0      port skew 23.3 ps at SS
 `rtl_mask_queue_1`_           synthesis     +6 est.    n/a         n/a        n/a         n/a    4473 top cells, 8497 flops
+`signoff_1`_                  sign-off      +6.7       0.0         +5.5 FF    n/a         0      tile PASS, top open (VSS drop)
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -55,3 +56,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _own_checks_1: own_checks_1.rst
 .. _top_clock_1: top_clock_1.rst
 .. _rtl_mask_queue_1: rtl_mask_queue_1.rst
+.. _signoff_1: signoff_1.rst

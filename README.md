@@ -16,33 +16,43 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-**Not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS) and the top does not yet.
+**Not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS). The top's whole run passes
+every check but one: the static drop on VSS is 4.53% against 2%, at the mask memory `u_mask.u_bank_3`.
+That miss and one flat setup miss of 1.9 ps at an output port stand in `signoff/pending`.
+
+The RTL is frozen at commit faf8d76, which cut the mask unit's write queue to one write a bank
+(`rtl_mask_queue_1`). A later RTL change needs a reason from a report, a review or a failing test.
+Commit 98c85a6 after it adds a testbench trial and changes no RTL.
+
 Closed: the specification and its review, the reference model, the RTL of every unit at full size with
-all 22 macros, the testbench (eleven runs, 100% line and branch coverage at both levels, mutants caught
-above the bars), and both levels synthesized, placed with scan, clocked, routed and streamed to GDS at
-892.8 ps. Open: the top's whole sign-off run on its current layout, hold on the top's port inputs in
-flat timing across the levels, the M7 routing of the clock trunk, the RTL freeze, the hand-off views and
-the leakage ECO. Each open item stands in `signoff/pending`.
+all 22 macros, the testbench (eleven runs, 100% line and branch coverage at both levels with no
+exclusion, mutants caught above the bars), full scan with the project's shift simulation of every
+chain, clock trees at both levels with the project's flat clock report, routing and GDS at both levels
+at 892.8 ps, the tile's hardened views, and `make signoff`, which rebuilt both levels from a clean
+checkout and ran both whole sign-off runs and every project check (`signoff_1`).
+Open: the top's VSS drop, the flat setup miss at `gout_data[103]`, the hand-off views and the leakage
+ECO.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +32.6 ps, hold +5.7 ps at FF; top: setup +21.8 ps at SS, hold +7.1 ps at FF (sign-off's slack check); flat across the levels hold misses by 22.4 ps on port inputs (open) | tile_signoff_1, top_hold_1, own_checks_1 |
-| Sustained issue rate | at least 0.8 survivors a cycle | 0.893 | testbench `test=workload`, sign-off bench check at 0f300be |
+| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +32.6 ps at SS, hold +5.7 ps at FF; top: setup +6.7 ps at SS, hold +5.5 ps at FF (sign-off); flat across the levels: setup -1.9 ps at one output port (listed), hold +14.3 ps at SS and +6.0 ps at FF | signoff_1 |
+| Sustained issue rate | at least 0.8 survivors a cycle | 0.893 | signoff_1, bench check at both levels |
 | Wavelet to accumulator | at most 18 cycles | 12 on a hit, 13 after a miss, 16 for an opening pair | testbench `test=latency` |
-| Cells | tile about 38,000, top about 32,000 | tile 15,064 at nine lanes (`LANES` at the top of its range), top 28,477 | lanes_9 at ea65ea8 |
-| Insertion delay and skew in a tile | 380 ps, 60 ps | 149 ps, 17 ps | tile_signoff_1 |
-| Insertion delay and skew across the block | 640 ps, 120 ps | 460.2 ps, 108.9 ps at SS, flat on the routed levels | own_checks_1 |
-| Static drop per rail | 3% (1% tile, 2% top) | tile 0.28%; top not yet measured | tile_signoff_1 |
-| Outline | 1.5:1, tiles in two rows of four, channels at most 12 um | 330.5 x 220.3 um, 6 um channels | lanes_9 |
+| Cells | tile about 38,000, top about 32,000 | tile 15,064 at nine lanes (`LANES` at the top of its range), top 29,042 | signoff_1 |
+| Insertion delay and skew in a tile | 380 ps, 60 ps | 149 ps, 17 ps | signoff_1 |
+| Insertion delay and skew across the block | 640 ps, 120 ps | 467.1 ps, 75.6 ps at SS (44.6 ps at FF), flat on the routed levels | signoff_1 |
+| Top registers against their mean arrival | 44.6 ps (5% of the period) | 33.5 ps | signoff_1 |
+| Static drop per rail | 3% (1% tile, 2% top) | tile 0.28%; top VDD under 2%, VSS 4.53% (open) | signoff_1 |
+| Outline | 1.5:1, tiles in two rows of four, channels at most 12 um | 330.5 x 220.3 um, 6 um channels | signoff_1 |
 | Utilization | 70% in the tiles, 63% for the top | tiles 70% at the floorplan; top cells fill 48% of the band and 21% of the die's free area | lanes_9 |
-| Scan chains | at most 500 flops | 282 in a tile, 367 at the top | scan_shift_1 |
-| SLVT at closure | at most 28% a level | tile 10.9%, top 7.7% on the routed levels | own_checks_1 |
-| Leakage ECO | at least 35% RVT, at most 28% SLVT, TT leakage before and after | not started; before: RVT 56.0% and 82.4%, TT leakage 27.9 uW a tile and 62.1 uW for the top's cells, 2,836 uW for the memories | own_checks_1 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: open | tile_signoff_2, top_route_1 |
+| Scan chains | at most 500 flops | 282 in a tile, 355 at the top | signoff_1 |
+| SLVT at closure | at most 28% a level | tile 10.9%, top 5.9% | signoff_1 |
+| Leakage ECO | at least 35% RVT, at most 28% SLVT, TT leakage before and after | not started; before: RVT 56.0% and 80.2%, TT leakage 27.9 uW a tile and 57.4 uW for the top's cells, 2,836 uW for the memories | signoff_1 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: every check passes but the VSS drop (open) | signoff_1 |
 
 Run names refer to [runs/](runs/runs.rst), where each record gives the commit and command that made
-its figures. The landing checks passed all 29 steps on commit 447f46c from a clean clone in 20 minutes,
-and the picture above is that run's routed top.
+its figures. `signoff_1` is `make signoff` at faf8d76 from a clean clone, and the picture above is
+its routed top.
 
 ## Building and testing
 
@@ -66,6 +76,9 @@ passed and failed steps.
 | `make LEVEL=<level> scan-sim` | a pattern shifted through every chain of the placed netlist |
 | `make reset-sim` | no control output unknown after reset, four-state |
 | `make model-check` | the model's arithmetic against exact fractions |
+| `make clock-report`, `make flat-timing` | insertion, skew, setup and hold flat across both routed levels, SS and FF |
+| `make vt-leakage`, `make check-views` | threshold mix and TT leakage of each level, the tile views' clock insertion |
+| `make signoff` | both levels from the RTL to GDS, both whole sign-off runs (recorded in `runs/signoff.csv`), then every check above, with one summary line a step |
 
 `build/` may be a link to a cache folder. A stage reruns when the content of its inputs changes.
 
