@@ -33,6 +33,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `top_clock_1`_                route trials  +2.7       0.0         +6.3 FF    n/a         0      port skew 23.3 ps at SS
 `rtl_mask_queue_1`_           synthesis     +6 est.    n/a         n/a        n/a         n/a    4473 top cells, 8497 flops
 `signoff_1`_                  sign-off      +6.7       0.0         +5.5 FF    n/a         0      tile PASS, top open (VSS drop)
+`floorplan_goal_1`_           global route  -102.0     -260.3      +8.9 FF    reports     n/a    61,182 die, trial F
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -57,3 +58,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _top_clock_1: top_clock_1.rst
 .. _rtl_mask_queue_1: rtl_mask_queue_1.rst
 .. _signoff_1: signoff_1.rst
+.. _floorplan_goal_1: floorplan_goal_1.rst

@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at the starting utilization of 70% of the tile's scan-mapped cells
+[[goal]]
+figure = "die_area_um2"
+max = 3600

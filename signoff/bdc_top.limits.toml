@@ -80,3 +80,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_survivors_per_cycle"
 min = 0.8
+
+# outline at the starting utilization: eight tiles at 70%, and the top's own
+# scan-mapped cells with the 22 memories at 63% of the rest, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 61600

@@ -18,7 +18,10 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 
 **Not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS). The top's whole run passes
 every check but one: the static drop on VSS is 4.53% against 2%, at the mask memory `u_mask.u_bank_3`.
-That miss and one flat setup miss of 1.9 ps at an output port stand in `signoff/pending`.
+That miss and one flat setup miss of 1.9 ps at an output port stand in `signoff/pending`. The locked
+limits have since gained a goal on the die area (3,600 um2 a tile, 61,600 um2 for the top), which the
+top of `signoff_1` misses at 72,811 um2; that row is listed too. The figures below come from
+`signoff_1` at faf8d76 unless a row says otherwise.
 
 The RTL is frozen at commit faf8d76, which cut the mask unit's write queue to one write a bank
 (`rtl_mask_queue_1`). A later RTL change needs a reason from a report, a review or a failing test.
@@ -30,8 +33,11 @@ exclusion, mutants caught above the bars), full scan with the project's shift si
 chain, clock trees at both levels with the project's flat clock report, routing and GDS at both levels
 at 892.8 ps, the tile's hardened views, and `make signoff`, which rebuilt both levels from a clean
 checkout and ran both whole sign-off runs and every project check (`signoff_1`).
-Open: the top's VSS drop, the flat setup miss at `gout_data[103]`, the hand-off views and the leakage
-ECO.
+Open: closure at the goal outline (the VSS drop, the die area, the flat setup miss at
+`gout_data[103]`), the hand-off views, the leakage ECO and release 1.0. The cause of the VSS drop is
+found (M8 straps 2.4 um off every VSS feed point) and a denser M8 read 1.66% in a drop run on a
+rebuilt grid, and six goal-sized floorplans (61,182 um2) were placed and globally routed; neither is
+in the flow yet (`floorplan_goal_1`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,7 +49,7 @@ ECO.
 | Insertion delay and skew across the block | 640 ps, 120 ps | 467.1 ps, 75.6 ps at SS (44.6 ps at FF), flat on the routed levels | signoff_1 |
 | Top registers against their mean arrival | 44.6 ps (5% of the period) | 33.5 ps | signoff_1 |
 | Static drop per rail | 3% (1% tile, 2% top) | tile 0.28%; top VDD under 2%, VSS 4.53% (open) | signoff_1 |
-| Outline | 1.5:1, tiles in two rows of four, channels at most 12 um | 330.5 x 220.3 um, 6 um channels | signoff_1 |
+| Outline | 1.5:1, tiles in two rows of four, channels at most 12 um; goal 61,600 um2 (top), 3,600 um2 (tile) | 330.5 x 220.3 um (72,811 um2, listed), 6 um channels; tile 3,568 um2 | signoff_1 |
 | Utilization | 70% in the tiles, 63% for the top | tiles 70% at the floorplan; top cells fill 48% of the band and 21% of the die's free area | lanes_9 |
 | Scan chains | at most 500 flops | 282 in a tile, 355 at the top | signoff_1 |
 | SLVT at closure | at most 28% a level | tile 10.9%, top 5.9% | signoff_1 |
