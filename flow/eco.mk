@@ -1,0 +1,74 @@
+# leakage recovery on a closed level: cells with slack take a higher threshold on its own
+# wires, and the result gets its own layout, views and reports
+
+.PHONY: eco eco-views eco-timing eco-vt-leakage eco-vt-leakage-fault
+
+ECO_DIR = build/$(LEVEL)/eco
+ECO_CORNERS := ss tt ff
+ECO_MODES := func shift
+
+eco_session = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	$(PNR) -exit -no_splash -threads $(THREADS) $(2) >$(3) 2>&1
+
+eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+
+build/%/eco/final.odb: build/%/final.odb flow/eco/eco.tcl flow/eco/%.tcl flow/%/route.tcl constraints/%.func.sdc
+	@mkdir -p $(@D)/logs
+	@rm -f $(@D)/reports/eco_summary.txt
+	$(call eco_session,$*,flow/eco/eco.tcl,$(@D)/logs/eco.log)
+	@cat $(@D)/reports/eco_summary.txt
+
+build/%/eco/final.def build/%/eco/final.v: build/%/eco/final.odb
+	@test -f $@
+
+# the layout of a level without hardened blocks
+build/%/eco/final.gds: build/%/eco/final.def scripts/stream_gds.py
+	$(if $(BLOCKS_$*),$(error the ECO layout of $* holds blocks, which this merge leaves out))
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --platform $(PLATFORM_DIR) --top $(call level_top,$*) \
+		--out $@ >$(@D)/logs/gds.log 2>&1
+	@tail -n 3 $(@D)/logs/gds.log
+
+# timing views and abstract, one session a corner as for the closed level
+ECO_VIEWS = $(ECO_DIR)/views/$(LEVEL).lef $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/views/$(LEVEL)_$(corner).lib)
+
+eco-views: $(ECO_VIEWS)
+
+$(ECO_DIR)/views/$(LEVEL)_%.lib: $(ECO_DIR)/final.odb flow/eco/views.tcl constraints/$(LEVEL).func.sdc
+	@mkdir -p $(@D)
+	CORNER=$* $(call eco_session,$(LEVEL),flow/eco/views.tcl,$(ECO_DIR)/logs/views_$*.log)
+
+$(ECO_DIR)/views/$(LEVEL).lef: $(ECO_DIR)/views/$(LEVEL)_ss.lib
+
+# both modes at every corner, one session each, for the closed database and the ECO's
+eco_timing = { ODB=$(1) SPEF=$(2) MODE=$(3) CORNER=$(4) OUT=$(ECO_DIR)/timing/$(5)_$(3)_$(4).txt \
+	$(call eco_session,$(LEVEL),flow/eco/timing.tcl,$(ECO_DIR)/timing/$(5)_$(3)_$(4).log); status=$$?; \
+	grep '^timing ' $(ECO_DIR)/timing/$(5)_$(3)_$(4).log | sed 's/^/$(5) /' || echo "$(5) $(3) $(4): no timing line"; \
+	test $$status -eq 0; }
+
+eco-timing: $(ECO_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)/timing
+	@status=0; \
+	for mode in $(ECO_MODES); do \
+		for corner in $(ECO_CORNERS); do \
+			$(call eco_timing,build/$(LEVEL)/final.odb,build/$(LEVEL)/final.spef,$${mode},$${corner},closed) || status=1; \
+			$(call eco_timing,$(ECO_DIR)/final.odb,$(ECO_DIR)/final_$${corner}.spef,$${mode},$${corner},eco) || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# threshold mix and leakage of the closed netlist and the ECO's
+eco-vt-leakage: $(ECO_DIR)/final.v build/$(LEVEL)/final.v
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	echo "closed"; $(call vt_session,$(LEVEL),build/$(LEVEL)/final.v,closed_) || status=1; \
+	echo "eco"; $(call vt_session,$(LEVEL),$(ECO_DIR)/final.v,eco_) || status=1; \
+	exit $$status
+
+# the ECO's netlist cut short, which the report must refuse
+eco-vt-leakage-fault: $(ECO_DIR)/final.v
+	@mkdir -p $(CHECKS)/fault_eco
+	head -n 2000 $(ECO_DIR)/final.v >$(CHECKS)/fault_eco/final.v
+	@if $(call vt_session,$(LEVEL),$(CHECKS)/fault_eco/final.v,fault_eco_); then \
+		echo "eco-vt-leakage-fault: the cut netlist passed"; exit 1; \
+	fi
+	@echo "eco-vt-leakage-fault: the cut netlist was refused"
