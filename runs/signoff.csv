@@ -15,6 +15,22 @@ bdc_tile,setup_slack_ns,0.032624
 bdc_tile,synth_cells,15064
 bdc_tile,timed_endpoints,14426
 bdc_tile,wire_length_um,60110.9
+bdc_tile_eco,bench_cycles,3215
+bdc_tile_eco,bench_measure_end_ns,4423.4
+bdc_tile_eco,bench_measure_start_ns,1556.5
+bdc_tile_eco,bench_survivors_per_cycle,0.893
+bdc_tile_eco,cell_area_um2,2474.63
+bdc_tile_eco,core_area_um2,3309.31
+bdc_tile_eco,die_area_um2,3567.9
+bdc_tile_eco,excepted_endpoints,0
+bdc_tile_eco,exceptions,2
+bdc_tile_eco,hold_slack_ns,0.005778
+bdc_tile_eco,period_ns,0.8928
+bdc_tile_eco,power_mw,6.18954
+bdc_tile_eco,setup_slack_ns,0.008819
+bdc_tile_eco,synth_cells,15064
+bdc_tile_eco,timed_endpoints,14426
+bdc_tile_eco,wire_length_um,60110.9
 bdc_top,bench_cycles,3215
 bdc_top,bench_measure_end_ns,4423.4
 bdc_top,bench_measure_start_ns,1556.5
