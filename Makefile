@@ -321,3 +321,5 @@ signoff:
 	@failed=$$(grep -c '^[a-z_]* *FAIL ' $(CHECKS)/signoff/summary.txt); \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(CHECKS)/signoff"; \
 	test $$failed -eq 0
+
+include flow/eco.mk
