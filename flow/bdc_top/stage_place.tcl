@@ -3,12 +3,15 @@ source flow/lib/scan.tcl
 source flow/bdc_top/blocks.tcl
 source flow/bdc_top/utilization.tcl
 source flow/bdc_top/scan_pins.tcl
+source flow/bdc_top/output_stage.tcl
 
 read_views
 read_block_views
 read_db $build/floorplan.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+fence_output_stage {gout_valid gout_data*} 0.5
 
 global_placement -timing_driven -routability_driven -density $place_density
 
