@@ -16,7 +16,7 @@ ROUTE_LIB := flow/lib/corners.tcl flow/lib/global_route.tcl flow/lib/route.tcl f
 FLOW_LIB := $(filter-out flow/lib/netlist.tcl flow/lib/cts.tcl $(ROUTE_LIB),$(wildcard flow/lib/*.tcl))
 LEVEL_FILES = $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/views.tcl,$(wildcard flow/$(1)/*.tcl))
 
-.PHONY: synth floorplan place cts global-route route final gds picture netlist equivalence early model-check check-floorplan check-floorplan-fault ci clean FORCE
+.PHONY: synth floorplan place cts global-route route final gds picture netlist equivalence early model-check check-floorplan check-floorplan-fault check-floorplan-top-fault ci clean FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 
@@ -148,6 +148,19 @@ check-floorplan-fault: build/bdc_tile/placed.odb
 		echo "check-floorplan-fault: the moved pin was caught"; \
 	else \
 		echo "check-floorplan-fault: the moved pin was not caught (exit $$status)"; exit 1; \
+	fi
+
+# and the top's utilization on a die grown to twice its width and height
+check-floorplan-top-fault: build/bdc_top/placed.odb
+	@mkdir -p build/ci/fault_top
+	awk '/^DIEAREA/ { $$7 = 2 * $$7; $$8 = 2 * $$8 } { print }' build/bdc_top/placed.def >build/ci/fault_top/placed.def
+	@grep '^DIEAREA' build/ci/fault_top/placed.def
+	@$(call check_floorplan,bdc_top,build/ci/fault_top/placed.def) >build/ci/fault_top/check.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|pass) ' build/ci/fault_top/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL top's own cells fill" build/ci/fault_top/check.log; then \
+		echo "check-floorplan-top-fault: the grown die was caught"; \
+	else \
+		echo "check-floorplan-top-fault: the grown die was not caught (exit $$status)"; exit 1; \
 	fi
 
 ci:

@@ -200,15 +200,39 @@ Each tile is sized at 70% utilization from its scan-mapped netlist (2,307 um2 of
 which gives a core of 3,295 um2. A tile width of about 73 um gives the smallest 1.5:1 die once the two
 macro rows (86 um with their spacing), the band and the tile rows are stacked, because a wider tile
 widens the array past the die and a narrower one raises the stack. The tile is therefore 73.0 um wide
-and 48.9 um high. The band holds the top's own cells at a placement density of 63%. The die's height,
-fixed by the 1.5:1 rule, leaves the band taller than those cells need, so the top's own cells fill about
-48% of the band and about 21% of the whole free area of the die (die less macros and tiles). Both
-figures come from the placed top and are reported by the floorplan check.
+and 48.9 um high. The band holds the top's own cells at a placement density of 63%.
+
+The die area has a goal at each level, the outline that the starting utilization gives:
+
+=========  ===========  ==================================================================
+Level      Goal         Derivation
+=========  ===========  ==================================================================
+bdc_tile   3,600 um2    scan-mapped cells (2,307 um2) at 70%, with the core margin
+                        (73.0 x 48.9 um, 3,570 um2, as built)
+bdc_top    61,600 um2   eight tiles (28,560 um2), and the top's own scan-mapped cells
+                        (5,092 um2) with the 22 memories (15,449 um2) at 63% of the rest
+                        (32,600 um2), at 1.5:1 about 304 x 203 um
+=========  ===========  ==================================================================
+
+The tile meets its goal. The top does not: its width is set by the tile array (four tiles and three
+channels, 310 um) and the 1.5:1 rule then sets its height, so the die is 330.5 x 220.3 um (72,811 um2)
+and the top's own cells fill about 20% of its free area (die less macros and tiles) and about 54% of
+the band. Goal-sized outlines (61,182 um2) with rows between the weight bank groups were taken to
+global routing and one to detailed routing, and none closed (see the run records of the floorplan
+at the goal outline).
+
+The floorplan check holds these figures of the placed levels within ranges: the tile's cells between
+60% and 85% of its core, the top's own cells between 15% and 70% of its free area, and the band's
+cells between 40% and 75% of the band. The low ends catch a die that has grown beyond what its cells
+and the tile array need, and the high ends leave room for the tree and for timing repair.
 
 Router pins and ``rst_n`` are on the west edge within the band, mask pins on the north edge above the
 mask banks, ``clk`` at the middle of the north edge, and scan pins on the south and east edges. Each
-tile's pins are on its north edge, above the lanes that use them. Tiles route on M1 to M6 and the top on
-M1 to M7. M8 and M9 carry the core's power grid.
+tile's pins are on its north edge, above the lanes that use them. The registers of ``gout_valid`` and
+``gout_data`` and their output inverters are fenced beside their pins, because the output budget of
+``gout_data`` is counted from a clock that can arrive 55 ps earlier than the top's own registers (in flat
+timing, from a tile register), while the egress chain that feeds them has a whole cycle to cross the
+band. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the core's power grid.
 
 Clock
 -----

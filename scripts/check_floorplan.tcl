@@ -154,7 +154,35 @@ if {$level eq "bdc_tile"} {
 } else {
   set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
   set free_area [expr {$die_area - $macro_area}]
-  puts [format "figure top_free_area_utilization_pct %.1f" [expr {100 * $cell_area / $free_area}]]
+  set own [expr {100 * $cell_area / $free_area}]
+  puts [format "figure top_free_area_utilization_pct %.1f" $own]
+  if {$own >= 15.0 && $own <= 70.0} {
+    pass [format "top's own cells fill %.1f%% of the free area (15 to 70%%)" $own]
+  } else {
+    fail [format "top's own cells fill %.1f%% of the free area, outside 15 to 70%%" $own]
+  }
+
+  # the band between the tile array and the lowest macro row
+  set band_bottom [tcl::mathfunc::max {*}[lmap inst $tiles {[$inst getBBox] yMax}]]
+  set band_top [tcl::mathfunc::min {*}[lmap inst $rams {[$inst getBBox] yMin}]]
+  set band_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+      set band_cells [expr {$band_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set band [expr {100 * $band_cells / ([um [$core dx]] * [um [expr {$band_top - $band_bottom}]])}]
+  puts [format "figure top_band_utilization_pct %.1f" $band]
+  if {$band >= 40.0 && $band <= 75.0} {
+    pass [format "band %.1f um tall, its cells fill %.1f%% of it (40 to 75%%)" [um [expr {$band_top - $band_bottom}]] $band]
+  } else {
+    fail [format "band cells fill %.1f%% of it, outside 40 to 75%%" $band]
+  }
 }
 
 # macros: unrotated, and tiles in two rows of four with narrow channels
