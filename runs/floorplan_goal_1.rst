@@ -3,10 +3,10 @@ Floorplan at the goal outline, and the VSS drop
 
 The locked limits now carry a goal on the die area: at most 3,600 um2 for the tile and 61,600 um2
 for the top, the outline that the starting utilization gives (about 304 x 203 um at 1.5:1). The
-top of signoff_1 is 330.5 x 220.3 um (72,811 um2). Six floorplans at the goal were placed, given
-their clock tree and globally routed in the working tree at faf8d76 with the flow's own stages at 8
-threads. None was detailed-routed, and none is in the flow yet: the scripts of trial F are kept
-apart from main until a routed run shows them closing.
+top of signoff_1 is 330.5 x 220.3 um (72,811 um2). Seven floorplans at the goal were placed, and
+five of them given their clock tree and globally routed, in the working tree at faf8d76 with the
+flow's own stages at 8 threads. Only trial F was detailed-routed, and none is in the flow: the scripts of trial F are kept
+apart from main.
 
 The height left above the two tile rows is 98 um, and the two macro rows take 84.6 um of it, so
 the band between tiles and macros is 3 to 11 um tall and most of the top's cells must sit in rooms
@@ -78,8 +78,43 @@ The rebuilt grid with the old pitch gave a DEF equal to that of signoff_1. On th
 the grid, macros and routing checks passed; DRC and LVS were not run on it, and it has not been
 through a layout run.
 
+Trial F routed
+--------------
+
+The routing stage of trial F was run to its end on the same working tree (detailed routing at 8
+threads, about 19 minutes, then extraction at SS and FF). It left 2,194 router violations and 12
+wiring faults, and extracted setup reads -11.4 ps at SS (at ``scan_en``, then -2.4 ps at
+``gin_data[50]``) with hold +9.2 ps at FF. Of the 2,649 markers in the router's last report, 1,619
+are on M6 and 2,094 lie in x = 80 to 120 um, y = 100 to 200 um, over the column-0 weight banks next
+to the front end room:
+
+==========  ===========  ==========  ==========
+layer       markers      type        markers
+==========  ===========  ==========  ==========
+M6          1,619        EOL keepout 984
+M4          413          short       798
+M2          213          EOL spacing 394
+V6          130          cut spacing 246
+others      274          others      227
+==========  ===========  ==========  ==========
+
+Over a memory only M5 and above are free, so every east-west wire from the front end room to the
+feeders, the egress chain and the tiles' columns crosses the column-0 banks on M6 or in the band,
+which is 3 to 11 um tall at this outline. That capacity, and not the placement of any one unit, is
+what the goal outline lacks with the front end at the west end: the die's 18 um of lost height
+comes out of the band, which carried the same traffic on M2, M4 and M6 at 27.5 um in signoff_1.
+
+Outcome
+-------
+
+The seven floorplans at the goal outline (A, B, B2 and C to F) miss it, so the floorplan of signoff_1
+stands for closure, with the goal's row in the pending list giving its figure and what limits it.
+A floorplan that could meet the goal has to move the front end off the west end of the strip (so
+that the strip is crossed from its middle both ways) or give the top an east-west layer over the
+memories, and neither has been tried.
+
 Not done
 --------
 
-Trial F was not detailed-routed, the flat setup miss at gout_data[103] was not worked on, and the
-leakage ECO of the tile was started apart and has not landed.
+The flat setup miss at gout_data[103] and the leakage ECO are treated in the closure and ECO records
+that follow this one.
