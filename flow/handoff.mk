@@ -1,0 +1,92 @@
+# the block for chip integration, from the leakage recovery databases of both levels
+
+.PHONY: handoff handoff-fault
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_TOP ?= build/bdc_top/eco
+HANDOFF_TILE ?= build/bdc_tile/eco
+HANDOFF_CORNERS := ss tt ff
+
+HANDOFF_FILES := bdc_top.gds bdc_top.lef $(foreach corner,$(HANDOFF_CORNERS),bdc_top_$(corner).lib) \
+	bdc_top.v bdc_tile.v $(foreach corner,$(HANDOFF_CORNERS),bdc_top_$(corner).spef bdc_tile_$(corner).spef) \
+	bdc_top.func.sdc bdc_top.shift.sdc
+
+HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP)/,final.odb final.def final.v \
+		$(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef)) \
+	$(addprefix $(HANDOFF_TILE)/,final.gds final.v views/bdc_tile.lef \
+		$(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef views/bdc_tile_$(corner).lib))
+
+# the manifest of a folder that holds the hand-off's files
+handoff_manifest = python3 scripts/handoff_manifest.py --out $(1)/manifest.sha256 $(addprefix $(1)/,$(HANDOFF_FILES))
+
+handoff_session = TOP_ECO=$(HANDOFF_TOP) TILE_ECO=$(HANDOFF_TILE) OUT=$(HANDOFF_DIR) WORK=$(HANDOFF_WORK) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_splash -threads $(THREADS) $(1) >$(2) 2>&1
+
+handoff: $(HANDOFF_DIR)/manifest.sha256
+
+$(HANDOFF_DIR)/manifest.sha256: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_WORK)/tile_views.txt \
+		scripts/handoff_manifest.py
+	$(call handoff_manifest,$(HANDOFF_DIR))
+
+# The databases are taken as they are and never rebuilt from here. Their hashes are
+# rewritten only when their content changes, and a missing or empty one fails.
+$(HANDOFF_WORK)/inputs.sha256: FORCE scripts/handoff_manifest.py
+	@mkdir -p $(@D) $(HANDOFF_DIR)
+	@python3 scripts/handoff_manifest.py --out $@.new $(HANDOFF_INPUTS) >$@.log || { cat $@.log; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the tile's clock insertion in its own slow and fast views
+$(HANDOFF_WORK)/tile_views.txt: $(HANDOFF_WORK)/inputs.sha256 scripts/check_views.py
+	@python3 scripts/check_views.py $(HANDOFF_TILE)/views/bdc_tile_ss.lib $(HANDOFF_TILE)/views/bdc_tile_ff.lib >$@.new; \
+	status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+# one session a corner, so that each model carries only its own corner's delays
+$(HANDOFF_DIR)/bdc_top_%.lib: $(HANDOFF_WORK)/inputs.sha256 flow/handoff/model.tcl flow/bdc_top/setup.tcl \
+		constraints/bdc_top.func.sdc
+	@rm -f $@
+	@CORNER=$* $(call handoff_session,flow/handoff/model.tcl,$(HANDOFF_WORK)/model_$*.log); status=$$?; \
+	grep -E '^(model|FAIL) ' $(HANDOFF_WORK)/model_$*.log; \
+	test $$status -eq 0 && test -s $@
+
+$(HANDOFF_DIR)/bdc_top.lef: $(HANDOFF_WORK)/inputs.sha256 flow/handoff/abstract.tcl flow/bdc_top/setup.tcl
+	@rm -f $@
+	$(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+	@cat $(HANDOFF_WORK)/bdc_top_pins.txt
+
+# the tiles' own layout goes in whole, and the memories stay empty cells under their own name
+$(HANDOFF_DIR)/bdc_top.gds: $(HANDOFF_WORK)/inputs.sha256 flow/bdc_top/stream_gds.py
+	$(PYTHON_EXE) flow/bdc_top/stream_gds.py --def $(HANDOFF_TOP)/final.def --platform $(PLATFORM_DIR) --top bdc_top \
+		--lef $(abspath $(HANDOFF_TILE)/views/bdc_tile.lef) --lef $(abspath $(PLATFORM_DIR)/lef/fakeram_256x64.lef) \
+		--block $(HANDOFF_TILE)/final.gds --black-box fakeram_256x64 --out $@ >$(HANDOFF_WORK)/gds.log 2>&1 \
+		|| { tail -n 4 $(HANDOFF_WORK)/gds.log; rm -f $@; exit 1; }
+	@tail -n 3 $(HANDOFF_WORK)/gds.log
+
+$(HANDOFF_DIR)/bdc_top.v: $(HANDOFF_WORK)/inputs.sha256
+	cp $(HANDOFF_TOP)/final.v $@
+
+$(HANDOFF_DIR)/bdc_tile.v: $(HANDOFF_WORK)/inputs.sha256
+	cp $(HANDOFF_TILE)/final.v $@
+
+$(HANDOFF_DIR)/bdc_top_%.spef: $(HANDOFF_WORK)/inputs.sha256
+	cp $(HANDOFF_TOP)/final_$*.spef $@
+
+$(HANDOFF_DIR)/bdc_tile_%.spef: $(HANDOFF_WORK)/inputs.sha256
+	cp $(HANDOFF_TILE)/final_$*.spef $@
+
+$(HANDOFF_DIR)/bdc_top.%.sdc: constraints/bdc_top.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the manifest step with one file of the hand-off missing
+handoff-fault:
+	@rm -rf $(CHECKS)/fault_handoff
+	@mkdir -p $(CHECKS)/fault_handoff
+	@for name in $(HANDOFF_FILES); do echo $$name >$(CHECKS)/fault_handoff/$$name; done
+	rm $(CHECKS)/fault_handoff/bdc_tile.v
+	@if $(call handoff_manifest,$(CHECKS)/fault_handoff) >$(CHECKS)/fault_handoff/manifest.log 2>&1; then \
+		echo "handoff-fault: the manifest took a missing file"; exit 1; \
+	fi
+	@grep '^FAIL ' $(CHECKS)/fault_handoff/manifest.log
+	@test ! -e $(CHECKS)/fault_handoff/manifest.sha256
+	@echo "handoff-fault: the missing file was caught"
