@@ -55,6 +55,7 @@ read_sdc $work/bdc_top_model_$corner.sdc
 source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
 puts "model $corner: setup_wns_ps [format %.1f [worst_slack -max]] hold_wns_ps [format %.1f [worst_slack -min]]"
+puts "model $corner: mean_register_arrival_ps [format %.1f [mean_clock_arrival clk]]"
 
 set model $out/bdc_top_$corner.lib
 write_timing_model -library_name bdc_top_$corner $model
