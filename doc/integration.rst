@@ -1,0 +1,204 @@
+Runner-BDC integration
+======================
+
+Runner-BDC is delivered as one hardened block, ``bdc_top``, for the compute core. The eight tiles
+(``bdc_tile``) are hardened inside it and merged into its layout, and its 22 ``fakeram_256x64``
+memories are placed in it. The block has one clock, ``clk``, one supply pair on M9, and ports that
+are registered next to their pins. Port behaviour is given in Runner-BDC interface, and the design
+in Runner-BDC specification.
+
+Deliverables
+------------
+
+``make handoff`` writes the hand-off into ``build/handoff`` from the leakage recovery databases of
+both levels (``HANDOFF_TOP``, default ``build/bdc_top/eco``, and ``HANDOFF_TILE``, default
+``build/bdc_tile/eco``). It fails on a missing or empty input and never rebuilds one.
+``manifest.sha256`` lists every file with its SHA-256 checksum, and ``sha256sum -c manifest.sha256``
+in that folder checks them.
+
+================================================  ========================================================
+File                                              Content
+================================================  ========================================================
+``bdc_top.gds``                                   layout, with the tiles' own layout merged in
+``bdc_top.lef``                                   abstract with the outline, the pins and the used layers
+``bdc_top_ss.lib``, ``_tt.lib``, ``_ff.lib``      timing model per corner, with the clock insertion on clk
+``bdc_top.v``, ``bdc_tile.v``                     routed netlists of the top and of the tile
+``bdc_top_ss.spef``, ``_tt.spef``, ``_ff.spef``   parasitics of the top's nets, one file per corner
+``bdc_tile_ss.spef``, ``_tt.spef``, ``_ff.spef``  parasitics of the tile, one file per corner
+``bdc_top.func.sdc``, ``bdc_top.shift.sdc``       constraints of the functional and the scan shift mode
+================================================  ========================================================
+
+Each timing model is written in a session that loads its corner alone, the tile's own model of that
+corner included, because with several corners loaded the fast model takes the slow clock-to-output
+and hides hold at the chip. The models are written from the functional constraints without their
+``set_driving_cell`` line, which would otherwise add the input driver's delay to every arc. For a flat
+analysis, link ``bdc_tile.v`` under ``bdc_top.v`` and read each tile's SPEF with ``-path u_tile_N``.
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction.
+
+Outline and pins
+----------------
+
+The outline is 330.48 by 220.32 um (``handoff_dev``). Signal pins lie on the block's edges, and the
+abstract gives each pin's shape.
+
+===============================================  =====  ======  =========================  ===============
+Ports                                            Edge   Layer   Place along the edge (um)  Run
+===============================================  =====  ======  =========================  ===============
+``clk``                                          north  M7      x = 165.26, the middle     ``handoff_dev``
+``gin_valid``, ``gin_data``, ``gin_ready``       west   M4      y = 123.47 to 129.90       ``handoff_dev``
+``gout_valid``, ``gout_data``, ``gout_ready``    west   M4      y = 107.24 to 119.63       ``handoff_dev``
+``rst_n``                                        west   M6      y = 110.22                 ``handoff_dev``
+``mask_valid``, ``mask_data``, ``mask_ready``    north  M5, M7  x = 2.32 to 38.42          ``handoff_dev``
+``scan_en``                                      south  M5      x = 165.23, the middle     ``handoff_dev``
+``scan_in``, ``scan_out`` 0 to 14 and 24 to 103  south  M5, M7  x = 2.70 to 326.70         ``handoff_dev``
+``scan_in``, ``scan_out`` 15 to 23               east   M4      y = 130.86 to 134.32       ``handoff_dev``
+===============================================  =====  ======  =========================  ===============
+
+The router and the forward core reach the block at its west and north edges. The pins of the top's
+own chains are placed next to the flops at the chain ends, so their places follow each rebuild.
+
+Routing layers
+--------------
+
+The top routes on M1 to M7 and each tile on M1 to M6. M8 and M9 carry the power grid over the
+whole block. The abstract obstructs M1 to M9 over the whole outline, so no layer is left free above
+the block, and chip wiring must go round it.
+
+Supply
+------
+
+VDD and VSS are joined on M9 alone, by straps that run the full height of the block.
+
+===  =====  ======  ======  =====  ======================  ==============  ===============
+Net  Layer  Straps  Width   Pitch  Straps at x (um)        y (um)          Run
+===  =====  ======  ======  =====  ======================  ==============  ===============
+VDD  M9     16      1.6 um  20 um  8.76 + 20 k, to 308.76  2.15 to 218.17  ``handoff_dev``
+VSS  M9     17      1.6 um  20 um  6.16 + 20 k, to 326.16  2.15 to 218.17  ``handoff_dev``
+===  =====  ======  ======  =====  ======================  ==============  ===============
+
+The block's drop was measured with ideal supplies at points on every M9 strap, 40 um apart
+(y = 10.16 + 40 k um), so the chip's grid must meet each strap at least that often. The static drop
+limit of 3% per rail is shared as 2% in the top's grid, measured from those points, and 1% in each
+tile's grid, measured from the tile's own pins. The drop in the chip's grid ahead of the M9 straps is
+not part of the block's share.
+
+===========================  =====  =====================  =============
+Figure                       Limit  Measured               Run
+===========================  =====  =====================  =============
+tile, worse rail             1%     0.28% (1.9 mV)         ``signoff_1``
+top, VDD                     2%     1.76% (12.3 mV)        ``signoff_1``
+top, VSS                     2%     4.53% (31.7 mV), open  ``signoff_1``
+power in the workload at TT  n/a    226.6 mW               ``signoff_1``
+===========================  =====  =====================  =============
+
+The VSS miss lies at the mask memories at the west end of the macro rows. A denser M8 grid read 1.36%
+on VDD and 1.66% on VSS in a drop run on the routed top of ``signoff_1`` (``floorplan_goal_1``,
+6c8377a), and has not yet been through a layout run.
+
+Clock
+-----
+
+``clk`` enters at the middle of the north edge on M7. Port budgets count from the mean clock arrival
+at the block's registers, so the chip's registers that exchange data with the block should be
+clocked at that arrival. The timing models carry the insertion from the ``clk`` pin as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so a chip tree can balance the block's
+registers against its own.
+
+===============================================  ==============  ==============  ==============  ===============
+Figure (ps)                                      SS              TT              FF              Run
+===============================================  ==============  ==============  ==============  ===============
+``min_clock_tree_path`` at clk slew 0 to 317 ps  327.7 to 405.4  250.4 to 309.7  207.1 to 254.2  ``handoff_dev``
+``max_clock_tree_path`` at clk slew 0 to 317 ps  412.2 to 499.1  313.2 to 379.8  257.0 to 310.8  ``handoff_dev``
+mean arrival at the top's registers              376.7           281.4           227.7           ``handoff_dev``
+same, behind a ``BUFx4_ASAP7_75t_R`` driver      412.0           303.0           242.0           ``signoff_1``
+flat insertion, earliest to latest register      341.9 to 467.1  n/a             207.6 to 282.0  ``handoff_dev``
+flat skew across the block                       75.6            n/a             44.6            ``handoff_dev``
+minimum period in the model                      886.2           655.7           574.2           ``handoff_dev``
+===============================================  ==============  ==============  ==============  ===============
+
+The limits are 640 ps of insertion and 120 ps of skew across the block. The flat figures come from
+the clock report on both routed netlists at SS and FF, with ``clk`` driven by ``BUFx4_ASAP7_75t_R``,
+whereas the models and the first arrival row take ``clk`` from an ideal source. The ``clk`` pin
+presents 11.6 fF at SS, 11.7 fF at TT and 11.8 fF at FF in the models (``handoff_dev``). In shift
+mode the clock runs at 5 ns.
+
+Port budgets
+------------
+
+A budget is the part of the 892.8 ps period that is left to the chip's side of a port, with the clock
+edge taken at the mean arrival at the block's registers. An input may reach its pin up to the budget
+after that edge, and the chip's path from an output pin to its register may take up to the budget.
+The minimum of every port is 0 ps, so no input may change before that edge.
+
+===========================================  =========  ================
+Ports                                        Direction  Budget (func)
+===========================================  =========  ================
+``gin_valid``, ``gin_data``                  in         360 ps
+``gin_ready``                                out        360 ps
+``gout_valid``, ``gout_data``                out        400 ps
+``gout_ready``                               in         400 ps
+``mask_valid``, ``mask_data``                in         470 ps
+``mask_ready``                               out        470 ps
+``rst_n``                                    in         450 ps
+``scan_en``, ``scan_in``                     in         100 ps
+``scan_out``                                 out        100 ps
+===========================================  =========  ================
+
+The constraints take 30 ps of setup and 8 ps of hold uncertainty, 5% early and late derate on cells
+and nets, a ``BUFx4_ASAP7_75t_R`` driver on every input and 4 fF on every output. In shift mode every
+port has 2 ns of a 5 ns period, with ``scan_en`` and ``rst_n`` held at 1. The constraints name the
+register nearest the mean arrival by the sign-off command's ``at_mean_arrival``. A flow without it
+can count each budget from the clock edge instead and add the mean arrival of the corner (table
+above).
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and is registered at its pin. It must stay low for at least
+4 cycles. With *r* the first cycle in which it is low, ``gin_ready`` and ``mask_ready`` are low and
+``gout_valid`` is low from *r* + 2, and transfers accepted in cycles *r* and *r* + 1 are lost. With *u*
+the first cycle in which it is high again, both readies rise in cycle *u* + 4. Reset leaves the
+contents of the mask and weight memories as they are, but a mask word or configuration beat that is
+not yet written when the reset takes effect is lost. In scan shift ``rst_n`` must be held high.
+
+Scan
+----
+
+The block has 104 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 23 are the
+top's own, and tile *t* uses chains 24 + 10 *t* to 33 + 10 *t*. The chains shift on the rising edge
+of ``clk`` while ``scan_en`` is 1, which also enables every clock gate. No chain holds more than 450
+flops, and the longest holds 355, so 355 shift cycles load every chain (``signoff_1``). With
+``scan_en`` at 0 the scan inputs are ignored and the flops capture their functional data.
+
+Estimates
+---------
+
+The kit's ``fakeram_256x64`` has a typical view only and no layout, so every figure that includes
+the memories is an estimate, and the chip must supply their layout.
+
+================================  ===========================================  ==============================
+Figure                            Basis                                        Run
+================================  ===========================================  ==============================
+memory timing in every run        typical view with 10% early and late derate  ``signoff_1``, ``handoff_dev``
+power, 226.6 mW                   4 mW counted for each of the 22 memories     ``signoff_1``
+memory leakage, 2,835.8 uW at TT  typical view                                 ``signoff_1``
+memories in ``bdc_top.gds``       empty cells under their own name             ``handoff_dev``
+================================  ===========================================  ==============================
+
+Runs
+----
+
+Each figure above names the run that made it.
+
+===============  ========  ==================================================================
+Run              Commit    What it is
+===============  ========  ==================================================================
+``signoff_1``    faf8d76   ``make signoff`` from a clean checkout at the RTL freeze
+``handoff_dev``  c65f12e   ``make handoff`` and ``make clock-report`` on the closed top of
+                           ``signoff_1`` and the tile's leakage recovery database of
+                           ``bdc_tile_eco`` (fa42cac)
+===============  ========  ==================================================================
+
+The top's leakage recovery database was not yet built for ``handoff_dev``, so its hand-off was made
+from a copy of the closed top, whose one extraction stood for each corner. Its figures must be taken
+again from the release build.
