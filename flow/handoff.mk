@@ -33,7 +33,8 @@ $(HANDOFF_DIR)/manifest.sha256: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(
 # rewritten only when their content changes, and a missing or empty one fails.
 $(HANDOFF_WORK)/inputs.sha256: FORCE scripts/handoff_manifest.py
 	@mkdir -p $(@D) $(HANDOFF_DIR)
-	@python3 scripts/handoff_manifest.py --out $@.new $(HANDOFF_INPUTS) >$@.log || { cat $@.log; exit 1; }
+	@python3 scripts/handoff_manifest.py --out $@.new $(HANDOFF_INPUTS) >$@.log || \
+		{ cat $@.log; rm -f $(HANDOFF_DIR)/manifest.sha256; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the tile's clock insertion in its own slow and fast views
