@@ -336,3 +336,4 @@ signoff:
 	test $$failed -eq 0
 
 include flow/eco.mk
+include flow/handoff.mk
