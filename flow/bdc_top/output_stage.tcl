@@ -49,3 +49,17 @@ proc fence_output_stage {patterns density} {
   puts [format "output stage: %d cells of %.1f um2 for %d ports, fenced in %.1f x %.1f um at the west edge" \
     [llength $insts] $area [llength $ports] $width $height]
 }
+
+# The fence only guides global placement. Left in the database, later legalization and the
+# sign-off placement check read the cells that repair pushed past its edge as misplaced.
+proc drop_output_stage {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion output_stage]
+  if {$region eq "NULL"} {
+    error "output stage: no fence to drop"
+  }
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}

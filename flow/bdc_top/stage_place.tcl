@@ -31,6 +31,7 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
+drop_output_stage
 check_placement -verbose
 estimate_parasitics -placement
 
