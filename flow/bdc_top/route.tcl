@@ -2,9 +2,10 @@
 # trunk and the band's long east-west wires over the tiles
 set layer_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.1}
 
-# margins of the repair on global routes, in ps
+# margins of the repair on global routes, in ps. Sign-off read the top's hold at FF 1.8 ps
+# under the flow's own figure (4.6 against 6.4 ps, on a scan path), so hold is repaired to 10.
 set route_setup_margin 5
-set route_hold_margin 8
+set route_hold_margin 10
 
 # Hold uncertainty at the memories and at registers behind the input ports while hold is
 # repaired, in ps, in place of the constraints' 8. Their hold read 13 ps worse on extracted
