@@ -16,6 +16,7 @@ proc open_eco_start {} {
 
 set eco_keep {}
 set eco_swap_clock_cells 0
+set eco_port_margin 0
 source flow/eco/$level.tcl
 
 set eco $build/eco
@@ -26,6 +27,7 @@ open_eco_start
 # margins of the flow's repair on global routes
 set setup_margin $route_setup_margin
 set hold_margin $route_hold_margin
+set port_margin [expr {max($setup_margin, $eco_port_margin)}]
 set start_slacks [corner_slacks]
 set start_setup [worst_slack -max]
 set start_hold [worst_slack -min]
@@ -125,9 +127,24 @@ proc pin_slacks {pins} {
   lmap pin $pins {list [slack_value $pin max] [slack_value $pin min]}
 }
 
-# a pin may lose slack only while it stays above the margin
-proc kept_within {before after margin} {
-  foreach old $before new $after {
+# pins on the paths from input ports and to output ports, outside the clock network
+set port_pins [dict create]
+foreach pin [concat [get_fanin -to [all_outputs] -flat] [get_fanout -from [all_inputs -no_clocks] -flat]] {
+  set name [get_full_name $pin]
+  if {[llength [get_pins -quiet $name]] == 1 && ![sta::is_clock $pin]} {
+    dict set port_pins $name 1
+  }
+}
+puts "[dict size $port_pins] pins on port paths keep [format %.1f $port_margin] ps of setup"
+
+proc setup_margins {pins} {
+  global setup_margin port_margin port_pins
+  lmap pin $pins {expr {[dict exists $port_pins [get_full_name $pin]] ? $port_margin : $setup_margin}}
+}
+
+# a pin may lose slack only while it stays above its margin
+proc kept_within {before after margins} {
+  foreach old $before new $after margin $margins {
     if {$new eq "" || $old eq ""} {
       continue
     }
@@ -177,15 +194,18 @@ proc try_swap {cell from to} {
     set after [list [worst_slack -max] [worst_slack -min]]
     set pairs [list $before]
     set results [list $after]
+    set margins [list $setup_margin]
   } else {
     set pairs $before
     set results [pin_slacks $pins]
+    set margins [setup_margins $pins]
   }
   set setup_before [lmap pair $pairs {lindex $pair 0}]
   set setup_after [lmap pair $results {lindex $pair 0}]
   set hold_before [lmap pair $pairs {lindex $pair 1}]
   set hold_after [lmap pair $results {lindex $pair 1}]
-  if {[kept_within $setup_before $setup_after $setup_margin] && [kept_within $hold_before $hold_after $hold_margin]} {
+  set hold_margins [lrepeat [llength $pairs] $hold_margin]
+  if {[kept_within $setup_before $setup_after $margins] && [kept_within $hold_before $hold_after $hold_margins]} {
     lappend swaps [list $name $master $target $cell]
     if {![dict exists $start_masters $name]} {
       dict set start_masters $name [list $master $cell]
@@ -196,8 +216,85 @@ proc try_swap {cell from to} {
   return 0
 }
 
+# Port paths short of their margin first take the next threshold down, cell by cell from the
+# port, while no watched pin loses setup or hold below its margin. Registers and clock cells
+# keep theirs, since they would move clock arrivals.
+proc port_paths_short {} {
+  global port_margin
+  set limit [expr {$port_margin - 0.001}]
+  concat \
+    [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $limit] \
+    [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $limit]
+}
+
+proc try_lower {cell end_pin} {
+  global hold_margin start_masters eco_keep
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|FILLER|TAPCELL|DECAP|TIE)} $master] || [drives_clock $cell]} {
+    return 0
+  }
+  foreach pattern $eco_keep {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+    return 0
+  }
+  set target ${base}_ASAP7_75t_[dict get {R L L SL} $vt]
+  if {[llength [get_lib_cells -quiet */$target]] == 0} {
+    return 0
+  }
+  set pins [watched_pins $cell]
+  set before [pin_slacks $pins]
+  set end_before [slack_value $end_pin max]
+
+  replace_cell $cell [lib_cell $target]
+
+  set after [pin_slacks $pins]
+  set end_after [slack_value $end_pin max]
+  set setup_ok [kept_within [lmap pair $before {lindex $pair 0}] [lmap pair $after {lindex $pair 0}] [setup_margins $pins]]
+  set hold_ok [kept_within [lmap pair $before {lindex $pair 1}] [lmap pair $after {lindex $pair 1}] \
+    [lrepeat [llength $pins] $hold_margin]]
+  if {$end_after ne "" && $end_before ne "" && $end_after > $end_before + 0.05 && $setup_ok && $hold_ok} {
+    if {![dict exists $start_masters $name]} {
+      dict set start_masters $name [list $master $cell]
+    }
+    return 1
+  }
+  replace_cell $cell [lib_cell $master]
+  return 0
+}
+
+set lowered 0
+set short_ports 0
+foreach end [port_paths_short] {
+  incr short_ports
+  set end_pin [$end pin]
+  set cells [dict create]
+  foreach pin [lreverse [[$end path] pins]] {
+    if {![$pin is_top_level_port]} {
+      set cell [get_cells -of_objects $pin]
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  foreach round {1 2} {
+    foreach cell [dict values $cells] {
+      if {[slack_value $end_pin max] >= $port_margin} {
+        break
+      }
+      incr lowered [try_lower $cell $end_pin]
+    }
+  }
+}
+set line "ports: $lowered cells lowered on $short_ports port paths under [format %.1f $port_margin] ps"
+append line ", [join [corner_slacks] {, }]"
+puts $line
+set step_results [list $line]
+
 # SLVT to LVT first, where most leakage lies, then LVT to RVT, most slack first
-set step_results {}
 foreach {from to} {SL L L R} {
   set ranked {}
   foreach cell $candidates {
@@ -297,6 +394,26 @@ proc restore_paths {side limit} {
 
 set restored [restore_paths max [expr {min($start_setup, $setup_margin)}]]
 incr restored [restore_paths min [expr {min($start_hold, $hold_margin)}]]
+
+# port paths still under their margin give back the swaps on them
+set port_restored 0
+set taken 1
+while {$taken} {
+  set taken 0
+  foreach end [port_paths_short] {
+    foreach name [path_suspects $end max] {
+      if {[restore $name]} {
+        set taken 1
+        break
+      }
+    }
+    if {$taken} {
+      incr port_restored
+      break
+    }
+  }
+}
+incr restored $port_restored
 puts "$restored swaps taken back on paths under their limits"
 
 # limits of slew, load and fanout: swapped cells on a violating net go back
@@ -417,12 +534,14 @@ foreach change [lsort -index 0 $changes] {
 }
 close $record
 
-# ASAP7 has one set of extraction rules, so each corner's file holds the same extraction
+# ASAP7 has one set of extraction rules, so each corner's file is a copy of the one that the
+# flat checks read
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $eco/final.spef
 foreach corner $corners {
-  write_spef $eco/final_$corner.spef
+  file copy -force $eco/final.spef $eco/final_$corner.spef
 }
-read_spef $eco/final_ss.spef
+read_spef $eco/final.spef
 
 set build $eco
 report_stage eco
@@ -445,7 +564,7 @@ foreach line $step_results {
   puts $summary "step $line"
 }
 puts $summary "swaps_taken_back [expr {$restored + $limit_restored}]"
-foreach {from to} {SL L SL R L R} {
+foreach {from to} {SL L SL R L R R L L SL R SL} {
   set count [llength [lsearch -all -regexp [lmap change $changes {lrange $change 1 2}] "_ASAP7_75t_$from \\S+_ASAP7_75t_$to\$"]]
   puts $summary "cells_${from}_to_$to $count"
 }
@@ -464,6 +583,17 @@ foreach corner $corners {
   if {$setup < 0 || $hold < 0} {
     incr failures
   }
+}
+set port_worst ""
+foreach end [concat [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1] \
+    [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1]] {
+  set slack [get_property $end slack]
+  if {$port_worst eq "" || $slack < $port_worst} {
+    set port_worst $slack
+  }
+}
+if {$port_worst ne ""} {
+  puts $summary "port_setup_wns_ps [format %.1f $port_worst]"
 }
 close $summary
 exit [expr {$failures > 0}]

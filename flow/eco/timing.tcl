@@ -15,7 +15,7 @@ foreach macro $macros {
 }
 set blocks [expr {[info exists blocks] ? $blocks : {}}]
 foreach block $blocks {
-  read_lef build/$block/views/$block.lef
+  read_lef [format $::env(BLOCK_VIEWS) $block]/$block.lef
 }
 set kit_corner [string toupper $corner]
 foreach vt {RVT LVT SLVT} {
@@ -28,7 +28,7 @@ foreach macro $macros {
   read_liberty $kit/lib/NLDM/$macro.lib
 }
 foreach block $blocks {
-  read_liberty build/$block/views/${block}_$corner.lib
+  read_liberty [format $::env(BLOCK_VIEWS) $block]/${block}_$corner.lib
 }
 read_db $::env(ODB)
 
