@@ -35,15 +35,15 @@ bdc_top,bench_cycles,3215
 bdc_top,bench_measure_end_ns,4423.4
 bdc_top,bench_measure_start_ns,1556.5
 bdc_top,bench_survivors_per_cycle,0.893
-bdc_top,cell_area_um2,6698.14
+bdc_top,cell_area_um2,6752.29
 bdc_top,core_area_um2,42446.5
 bdc_top,die_area_um2,72811.4
 bdc_top,excepted_endpoints,0
 bdc_top,exceptions,2
-bdc_top,hold_slack_ns,0.005467
+bdc_top,hold_slack_ns,0.005254
 bdc_top,period_ns,0.8928
-bdc_top,power_mw,226.578
-bdc_top,setup_slack_ns,0.006691
+bdc_top,power_mw,226.727
+bdc_top,setup_slack_ns,0.00674
 bdc_top,synth_cells,29042
 bdc_top,timed_endpoints,49426
-bdc_top,wire_length_um,797076
+bdc_top,wire_length_um,819097

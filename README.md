@@ -14,51 +14,55 @@ The specification is [doc/specification.rst](doc/specification.rst), the port an
 [doc/interface.rst](doc/interface.rst), and the review of the plan [doc/design_review.rst](doc/design_review.rst).
 Runs that decided something are recorded in [runs/](runs/runs.rst).
 
+Targets of the specification against the latest measured results. `signoff_2` is `make signoff`
+at c581f21 from a clean clone, and the picture above is its routed top.
+
+| Target (specification) | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +32.6 ps at SS, hold +5.7 ps at FF; top: setup +6.7 ps at SS, hold +5.3 ps at FF (sign-off, both modes); flat across the levels: setup +0.5 ps at SS, hold +20.6 ps at SS and +6.0 ps at FF | signoff_2, c581f21 |
+| Sustained issue rate | at least 0.8 survivors a cycle | 0.893 | signoff_2, bench check at both levels |
+| Wavelet to accumulator | at most 18 cycles | 12 on a hit, 13 after a miss, 16 for an opening pair | testbench `test=latency` |
+| Cells | tile about 38,000, top about 32,000 | tile 15,064 at nine lanes (`LANES` at the top of its range), top 29,042 | signoff_2, c581f21 |
+| Insertion delay and skew in a tile | 380 ps, 60 ps | 149 ps, 17 ps | signoff_2, c581f21 |
+| Insertion delay and skew across the block | 640 ps, 120 ps | 471.1 ps, 80.2 ps at SS (35.8 ps at FF), flat on the routed levels | signoff_2, c581f21 |
+| Top registers against their mean arrival | 44.6 ps (5% of the period) | 37.7 ps | signoff_2, c581f21 |
+| Static drop per rail | 3% (1% tile, 2% top) | tile 0.28%; top VDD 1.36%, VSS 1.66% | signoff_2, c581f21 |
+| Outline | 1.5:1, tiles in two rows of four, channels at most 12 um; goal 61,600 um2 (top), 3,600 um2 (tile) | top 330.5 x 220.3 um (72,811 um2, goal missed, listed), 6 um channels; tile 3,568 um2 | signoff_2, c581f21 |
+| Utilization | 70% in the tiles, 63% for the top | tiles 70% at the floorplan; the top's own cells fill 20.0% of the die's free area and 54.0% of the band (floorplan check ranges 15 to 70% and 40 to 75%) | signoff_2, c581f21 |
+| Scan chains | at most 500 flops | 282 in a tile, 355 at the top | signoff_2, c581f21 |
+| SLVT at closure | at most 28% a level | tile 10.9%, top 5.1% | signoff_2, c581f21 |
+| Leakage ECO | at least 35% RVT, at most 28% SLVT, TT leakage before and after | before: RVT 56.0% and 83.4%, TT leakage 27.9 uW a tile and 55.0 uW for the top's cells, 2,836 uW for the memories; ECO runs on these databases not yet recorded | signoff_2, c581f21 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF OPEN, every check passes but the die-area goal (listed) | signoff_2, c581f21 |
+
+Run names refer to [runs/](runs/runs.rst), where each record gives the commit and command that made
+its figures.
+
 ## Status
 
-**Not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS). The top's whole run passes
-every check but one: the static drop on VSS is 4.53% against 2%, at the mask memory `u_mask.u_bank_3`.
-That miss and one flat setup miss of 1.9 ps at an output port stand in `signoff/pending`. The locked
-limits have since gained a goal on the die area (3,600 um2 a tile, 61,600 um2 for the top), which the
-top of `signoff_1` misses at 72,811 um2; that row is listed too. The figures below come from
-`signoff_1` at faf8d76 unless a row says otherwise.
+**The tile is signed off; the top is not.** In `signoff_2` the tile gives SIGNOFF PASS and the top
+passes all 27 checks that apply but one: the die-area goal of 61,600 um2, which its 72,811 um2 die
+misses. That row stands in `signoff/pending` with its cause, after seven floorplans at the goal
+outline failed to close (`floorplan_goal_1`). Every project check passes in that run.
 
 The RTL is frozen at commit faf8d76, which cut the mask unit's write queue to one write a bank
 (`rtl_mask_queue_1`). A later RTL change needs a reason from a report, a review or a failing test.
-Commit 98c85a6 after it adds a testbench trial and changes no RTL.
 
 Closed: the specification and its review, the reference model, the RTL of every unit at full size with
 all 22 macros, the testbench (eleven runs, 100% line and branch coverage at both levels with no
 exclusion, mutants caught above the bars), full scan with the project's shift simulation of every
 chain, clock trees at both levels with the project's flat clock report, routing and GDS at both levels
-at 892.8 ps, the tile's hardened views, and `make signoff`, which rebuilt both levels from a clean
-checkout and ran both whole sign-off runs and every project check (`signoff_1`).
-Open: closure at the goal outline (the VSS drop, the die area, the flat setup miss at
-`gout_data[103]`), the hand-off views, the leakage ECO and release 1.0. The cause of the VSS drop is
-found (M8 straps 2.4 um off every VSS feed point) and a denser M8 read 1.66% in a drop run on a
-rebuilt grid, and six goal-sized floorplans (61,182 um2) were placed and globally routed; neither is
-in the flow yet (`floorplan_goal_1`).
+at 892.8 ps, the tile's hardened views, the static drop on both rails (M8 straps at 5.2 um), flat
+timing at the output ports (output registers fenced beside their pins), and `make signoff` from a
+clean checkout (`signoff_2`).
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +32.6 ps at SS, hold +5.7 ps at FF; top: setup +6.7 ps at SS, hold +5.5 ps at FF (sign-off); flat across the levels: setup -1.9 ps at one output port (listed), hold +14.3 ps at SS and +6.0 ps at FF | signoff_1 |
-| Sustained issue rate | at least 0.8 survivors a cycle | 0.893 | signoff_1, bench check at both levels |
-| Wavelet to accumulator | at most 18 cycles | 12 on a hit, 13 after a miss, 16 for an opening pair | testbench `test=latency` |
-| Cells | tile about 38,000, top about 32,000 | tile 15,064 at nine lanes (`LANES` at the top of its range), top 29,042 | signoff_1 |
-| Insertion delay and skew in a tile | 380 ps, 60 ps | 149 ps, 17 ps | signoff_1 |
-| Insertion delay and skew across the block | 640 ps, 120 ps | 467.1 ps, 75.6 ps at SS (44.6 ps at FF), flat on the routed levels | signoff_1 |
-| Top registers against their mean arrival | 44.6 ps (5% of the period) | 33.5 ps | signoff_1 |
-| Static drop per rail | 3% (1% tile, 2% top) | tile 0.28%; top VDD under 2%, VSS 4.53% (open) | signoff_1 |
-| Outline | 1.5:1, tiles in two rows of four, channels at most 12 um; goal 61,600 um2 (top), 3,600 um2 (tile) | 330.5 x 220.3 um (72,811 um2, listed), 6 um channels; tile 3,568 um2 | signoff_1 |
-| Utilization | 70% in the tiles, 63% for the top | tiles 70% at the floorplan; top cells fill 48% of the band and 21% of the die's free area | lanes_9 |
-| Scan chains | at most 500 flops | 282 in a tile, 355 at the top | signoff_1 |
-| SLVT at closure | at most 28% a level | tile 10.9%, top 5.9% | signoff_1 |
-| Leakage ECO | at least 35% RVT, at most 28% SLVT, TT leakage before and after | not started; before: RVT 56.0% and 80.2%, TT leakage 27.9 uW a tile and 57.4 uW for the top's cells, 2,836 uW for the memories | signoff_1 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: every check passes but the VSS drop (open) | signoff_1 |
-
-Run names refer to [runs/](runs/runs.rst), where each record gives the commit and command that made
-its figures. `signoff_1` is `make signoff` at faf8d76 from a clean clone, and the picture above is
-its routed top.
+Open:
+- The top's die area against its goal (listed in `signoff/pending`).
+- Hold at FF in the top's sign-off run is +5.3 ps, 0.2 ps under the +5.5 ps of `signoff_1`.
+- The leakage ECO at both levels, its sign-off configurations (`signoff/bdc_tile_eco.toml`,
+  `signoff/bdc_top_eco.toml`) and [doc/vt_leakage.rst](doc/vt_leakage.rst), whose figures still come
+  from runs on the layouts of faf8d76.
+- The hand-off (`make handoff`, [doc/integration.rst](doc/integration.rst)), built so far only from
+  stand-in inputs, and release 1.0.
 
 ## Building and testing
 
@@ -84,7 +88,10 @@ passed and failed steps.
 | `make model-check` | the model's arithmetic against exact fractions |
 | `make clock-report`, `make flat-timing` | insertion, skew, setup and hold flat across both routed levels, SS and FF |
 | `make vt-leakage`, `make check-views` | threshold mix and TT leakage of each level, the tile views' clock insertion |
-| `make signoff` | both levels from the RTL to GDS, both whole sign-off runs (recorded in `runs/signoff.csv`), then every check above, with one summary line a step |
+| `make LEVEL=<level> eco`, `make eco-views` | the leakage recovery on a closed level's routed database, its layout and the tile's views from it |
+| `make LEVEL=<level> eco-timing`, `eco-vt-leakage` | both modes at every corner, and the threshold mix and TT leakage, before and after the recovery |
+| `make handoff` | the block's GDS, abstract, timing models, netlists, SPEF and constraints with a checksum manifest, from the recovery databases |
+| `make signoff` | both levels from the RTL to GDS, both whole sign-off runs (recorded in `runs/signoff.csv`), then the project's checks of the closed levels, with one summary line a step (the recovery and the hand-off are not yet among its steps) |
 
 `build/` may be a link to a cache folder. A stage reruns when the content of its inputs changes.
 
