@@ -287,13 +287,16 @@ check-views-fault:
 	@grep '^FAIL ' $(CHECKS)/fault_view/check.log
 	@echo "check-views-fault: the view without its latency was caught"
 
-# Every level to GDS, then each sign-off run whole, then the own checks. The tile's sign-off
-# run goes beside the top's layout, which needs only the tile's views, and the top's run
-# waits for both, since it reads the tile's verdict. A step that fails is recorded and the
-# rest still run, so the summary shows them all.
+# Every level to GDS and through its leakage recovery, then each sign-off run whole, closed
+# and recovered, then the own checks and the hand-off. The tile's runs go beside the top's
+# layout, which needs only the tile's views, and the top's runs wait for both, since each
+# reads the verdict of its tile. A step that fails is recorded and the rest still run, so
+# the summary shows them all.
 SIGNOFF_CHECKS := clock_report flat_timing vt_leakage check_views scan_sim_tile scan_sim_top reset_sim \
 	check_floorplan_tile check_floorplan_top check_routed_tile check_routed_top equivalence_tile equivalence_top
-SIGNOFF_STEPS := tile_layout tile_views top_layout power_sources signoff_tile signoff_top $(SIGNOFF_CHECKS)
+SIGNOFF_ECO_CHECKS := eco_timing_tile eco_timing_top eco_vt_tile eco_vt_top flat_timing_eco clock_report_eco check_views_eco
+SIGNOFF_STEPS := tile_layout tile_views eco_tile top_layout power_sources eco_top signoff_tile signoff_tile_eco \
+	signoff_top signoff_top_eco $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) handoff
 step_tile_layout = $(MAKE) --no-print-directory LEVEL=bdc_tile final gds
 step_tile_views = $(MAKE) --no-print-directory views
 step_top_layout = $(MAKE) --no-print-directory LEVEL=bdc_top final gds
@@ -313,6 +316,18 @@ step_check_routed_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile check-route
 step_check_routed_top = $(MAKE) --no-print-directory LEVEL=bdc_top check-routed
 step_equivalence_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile equivalence
 step_equivalence_top = $(MAKE) --no-print-directory LEVEL=bdc_top equivalence
+step_eco_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile eco eco-views
+step_eco_top = $(MAKE) --no-print-directory LEVEL=bdc_top eco
+step_signoff_tile_eco = signoff run signoff/bdc_tile_eco.toml -j 8 --record
+step_signoff_top_eco = signoff run signoff/bdc_top_eco.toml -j 8 --record
+step_eco_timing_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile eco-timing
+step_eco_timing_top = $(MAKE) --no-print-directory LEVEL=bdc_top eco-timing
+step_eco_vt_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile eco-vt-leakage
+step_eco_vt_top = $(MAKE) --no-print-directory LEVEL=bdc_top eco-vt-leakage
+step_flat_timing_eco = $(MAKE) --no-print-directory flat-timing TOP_DIR=build/bdc_top/eco TILE_DIR=build/bdc_tile/eco CHECKS=$(CHECKS)/eco
+step_clock_report_eco = $(MAKE) --no-print-directory clock-report TOP_DIR=build/bdc_top/eco TILE_DIR=build/bdc_tile/eco CHECKS=$(CHECKS)/eco
+step_check_views_eco = $(MAKE) --no-print-directory check-views TILE_DIR=build/bdc_tile/eco
+step_handoff = $(MAKE) --no-print-directory handoff
 
 # the top's feed points for the drop check follow its M9 straps, which move with the die
 power-sources:
@@ -328,9 +343,12 @@ signoff:
 	@rm -f $(CHECKS)/signoff/summary.txt
 	@$(call signoff_step,tile_layout)
 	@$(call signoff_step,tile_views)
-	@( $(call signoff_step,signoff_tile) ) & ( $(call signoff_step,top_layout); $(call signoff_step,power_sources) ); wait
+	@$(call signoff_step,eco_tile)
+	@( $(call signoff_step,signoff_tile); $(call signoff_step,signoff_tile_eco) ) & \
+		( $(call signoff_step,top_layout); $(call signoff_step,power_sources); $(call signoff_step,eco_top) ); wait
 	@$(call signoff_step,signoff_top)
-	@$(foreach name,$(SIGNOFF_CHECKS),$(call signoff_step,$(name));)
+	@$(call signoff_step,signoff_top_eco)
+	@$(foreach name,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) handoff,$(call signoff_step,$(name));)
 	@failed=$$(grep -c '^[a-z_]* *FAIL ' $(CHECKS)/signoff/summary.txt); \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(CHECKS)/signoff"; \
 	test $$failed -eq 0
