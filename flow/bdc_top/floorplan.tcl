@@ -308,9 +308,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376 -offset 0.392
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.752 -offset 1.0
 # M8 carries no signals, so its straps alternate at the least spacing that the deck allows
-# beside wide metal, and every feed point on an M9 strap lies within 1 um of its own net's
-# M8. At a 20 um pitch the VSS feeds sat 2.4 um off the VSS straps and drove their current
-# along M9, and VSS dropped 4.5%.
+# beside wide metal. At a 20 um pitch every VSS feed point on M9 sat 2.4 um off the nearest
+# VSS strap and drove its current along M9, and VSS dropped 4.5%. At 5.2 um each net has
+# four times the straps, none more than 2.4 um from a feed point of its own net.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
