@@ -72,9 +72,9 @@ flat hold at SS / FF               +14.3 / +6.0 ps              +20.6 / +6.0 ps
 top's own cells, free area / band  21% / 48%                    20.0% / 54.0%
 =================================  ===========================  ===========================
 
-The VSS drop now peaks at the same memory (``u_mask.u_bank_3``, 11.6 mV), where it read 31.7 mV:
-with M8 alternating at 5.2 um, every VSS feed point on M9 lies over its own M8 strap. The gradient
-output registers, fenced within 6.5 x 16.3 um of their pins, now reach them through an inverter
+The VSS drop now peaks at the same memory (``u_mask.u_bank_3``, 11.6 mV), where it read 31.7 mV.
+With M8 alternating at 5.2 um each net has four times the M8 straps, and no feed point lies more
+than 2.4 um from its net's nearest M8 strap. The gradient output registers, fenced within 6.5 x 16.3 um of their pins, now reach them through an inverter
 and a port buffer, and the port paths read +172.8 ps of setup flat, where the budget counts from a
 tile register (``gout_data[72]``), and +88.8 ps of hold.
 
@@ -111,7 +111,7 @@ wire                           819,097 um, 166,880 um on M7
 router violations, DRC         0, 0
 flow's own slack               setup +0.2 ps at SS, hold +6.3 ps at FF
 sign-off slack                 setup +6.7 ps at SS, hold +5.3 ps at FF
-power in the workload          226.7 mW, 208.8 mW of it in the memories
+power in the workload          226.7 mW, 208.8 mW of it in the memories and tiles
 =============================  ===============================
 
 The figures are in ``runs/signoff.csv``, written by ``--record``. The layout picture in the README
