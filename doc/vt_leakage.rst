@@ -56,8 +56,9 @@ tile needs no margin beyond the 5 ps of every other pin.
 Figures
 -------
 
-These figures come from the closed layouts of commit faf8d76 and the ECO scripts of commit
-9ca4f71 run on them. They will be refreshed from the final databases.
+These figures come from run ``eco_1``: the closed layouts of ``signoff_2`` (commit c581f21) and the ECO
+scripts of commit 9ca4f71 run on them, by the make targets below. The port-path figures above come
+from the earlier layouts of faf8d76, on which the margin was derived.
 
 Cells by threshold
 ~~~~~~~~~~~~~~~~~~
@@ -89,21 +90,21 @@ the tile, 1,566 in the top) exist in RVT alone and are left out, and so are the 
      - 461 (2.8%)
    * - ``bdc_top``
      - closed
-     - 43,069
-     - 34,527 (80.2%)
-     - 6,007 (13.9%)
-     - 2,535 (5.9%)
+     - 42,815
+     - 35,711 (83.4%)
+     - 4,927 (11.5%)
+     - 2,177 (5.1%)
    * - ``bdc_top``
      - ECO
-     - 43,069
-     - 40,094 (93.1%)
-     - 2,732 (6.3%)
-     - 243 (0.6%)
+     - 42,815
+     - 40,159 (93.8%)
+     - 2,311 (5.4%)
+     - 345 (0.8%)
 
 Both levels meet the targets of at least 35% RVT and at most 28% SLVT. The tile moved 4,576 cells
 up (979 SLVT to LVT, 391 SLVT to RVT, 3,206 LVT to RVT) and kept 123 clock cells. The top moved
-6,598 cells up (1,029 SLVT to LVT, 1,266 SLVT to RVT, 4,303 LVT to RVT), lowered 5 on its port
-paths and kept 870 clock and trunk cells.
+5,184 cells up (727 SLVT to LVT, 1,113 SLVT to RVT, 3,344 LVT to RVT), lowered 17 on 15 port paths
+(9 RVT to LVT, 8 LVT to SLVT) and kept 846 clock and trunk cells.
 
 Leakage at TT
 ~~~~~~~~~~~~~
@@ -134,19 +135,19 @@ views as the power report's total, in uW.
      - 11.35
    * - ``bdc_top``
      - closed
-     - 4.585
-     - 12.875
-     - 39.961
-     - 57.42
+     - 4.803
+     - 11.867
+     - 38.329
+     - 55.00
    * - ``bdc_top``
      - ECO
-     - 5.459
-     - 7.203
-     - 11.846
-     - 24.51
+     - 5.576
+     - 6.723
+     - 14.618
+     - 26.92
 
 The top's figures are its own cells. Each tile copy adds its own 11.35 uW, so the block's cells
-leak 115.3 uW after the ECO against 280.7 uW before.
+leak 117.7 uW after the ECO against 278.3 uW before.
 
 The 22 memories leak 2,835.80 uW at TT, about fifty times the closed top's own cells, and the
 ECO does not change them. That figure rests on the typical-only model of ``fakeram_256x64``, which
@@ -189,19 +190,19 @@ shift-mode setup has over 2.2 ns at every corner.
    * - ``bdc_top``
      - closed
      - +6.7
-     - +13.9
-     - +149.3
-     - +8.2
-     - +209.8
-     - +5.5
+     - +20.4
+     - +123.5
+     - +13.3
+     - +184.6
+     - +5.3
    * - ``bdc_top``
      - ECO
-     - +9.5
-     - +32.8
-     - +140.0
-     - +16.3
-     - +207.0
      - +5.5
+     - +24.3
+     - +130.6
+     - +14.9
+     - +189.8
+     - +5.3
 
 Flat timing of the top with its eight tiles, in functional mode, in ps:
 
@@ -216,27 +217,20 @@ Flat timing of the top with its eight tiles, in functional mode, in ps:
      - Hold FF
    * - closed
      - closed
-     - -1.9
-     - +14.3
-     - +212.7
-     - +6.0
-   * - closed
-     - ECO
-     - -7.2
-     - +14.3
-     - +213.2
+     - +0.5
+     - +20.6
+     - +185.4
      - +6.0
    * - ECO
      - ECO
      - +2.2
      - +24.1
-     - +208.9
+     - +189.2
      - +6.0
 
-With both ECO levels the worst flat setup path lies inside a tile (+2.2 ps, 5.0 ps when the tile is
-timed alone), the worst output port reads +6.2 ps and the worst input port +18.5 ps. The clock
-report reads the same insertion and skew on the ECO levels as on the closed ones (block skew
-75.6 ps at SS and 44.6 ps at FF).
+With both ECO levels the worst flat setup path lies inside a tile (+2.2 ps, in ``u_tile_5``), and
+the next in the top (+2.6 ps, ``u_ingress`` to ``u_mask``). The closed pair's worst is +0.5 ps in the
+top. Hold at FF stays at the closed levels' +6.0 ps.
 
 Sources
 -------
@@ -249,10 +243,10 @@ Sources
    * - cells and leakage by threshold
      - ``make eco-vt-leakage LEVEL=bdc_tile`` and ``LEVEL=bdc_top`` (``scripts/vt_leakage.tcl``)
    * - sign-off slack, closed
-     - run ``signoff_1`` of both levels, on commit faf8d76
+     - run ``signoff_2`` of both levels, on commit c581f21
    * - sign-off slack, ECO
-     - runs ``tile_eco_1`` (``signoff/bdc_tile_eco.toml``) and ``top_eco_1``
-       (``signoff/bdc_top_eco.toml``), on the faf8d76 layouts with commit 9ca4f71
+     - run ``eco_1``: ``signoff/bdc_tile_eco.toml`` and ``signoff/bdc_top_eco.toml`` on the
+       layouts of ``signoff_2``, with commit c393019
    * - flat timing and clock report
      - ``make flat-timing`` and ``make clock-report`` with ``TOP_DIR`` and ``TILE_DIR`` set to
        each pair of folders

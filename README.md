@@ -31,8 +31,9 @@ at c581f21 from a clean clone, and the picture above is its routed top.
 | Utilization | 70% in the tiles, 63% for the top | tiles 70% at the floorplan; the top's own cells fill 20.0% of the die's free area and 54.0% of the band (floorplan check ranges 15 to 70% and 40 to 75%) | signoff_2, c581f21 |
 | Scan chains | at most 500 flops | 282 in a tile, 355 at the top | signoff_2, c581f21 |
 | SLVT at closure | at most 28% a level | tile 10.9%, top 5.1% | signoff_2, c581f21 |
-| Leakage ECO | at least 35% RVT, at most 28% SLVT, TT leakage before and after | before: RVT 56.0% and 83.4%, TT leakage 27.9 uW a tile and 55.0 uW for the top's cells, 2,836 uW for the memories; ECO runs on these databases not yet recorded | signoff_2, c581f21 |
+| Leakage ECO | at least 35% RVT, at most 28% SLVT, timing met, TT leakage before and after | tile 77.4% RVT, 2.8% SLVT, 27.9 to 11.4 uW; top's cells 93.8% RVT, 0.8% SLVT, 55.0 to 26.9 uW; memories 2,836 uW (typical-only model); setup +8.8 and +5.5 ps at SS, hold +5.8 and +5.3 ps at FF; flat +2.2 ps and +6.0 ps | eco_1, c393019 |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF OPEN, every check passes but the die-area goal (listed) | signoff_2, c581f21 |
+| Sign-off after the leakage ECO | SIGNOFF PASS at both levels | `bdc_tile_eco`: SIGNOFF PASS; `bdc_top_eco`: SIGNOFF OPEN, every check passes but the die-area goal (listed) | eco_1, c393019 |
 
 Run names refer to [runs/](runs/runs.rst), where each record gives the commit and command that made
 its figures.
@@ -55,14 +56,20 @@ at 892.8 ps, the tile's hardened views, the static drop on both rails (M8 straps
 timing at the output ports (output registers fenced beside their pins), and `make signoff` from a
 clean checkout (`signoff_2`).
 
+The leakage ECO of both levels (`eco_1`) ran on the databases of `signoff_2`: the tile's sign-off
+configuration `bdc_tile_eco` gives SIGNOFF PASS, and `bdc_top_eco` passes all but the same goal.
+Its threshold and leakage figures are in [doc/vt_leakage.rst](doc/vt_leakage.rst). `make handoff`
+built the hand-off from those databases, and [doc/integration.rst](doc/integration.rst) gives the
+integration team its figures.
+
 Open:
-- The top's die area against its goal (listed in `signoff/pending`).
-- Hold at FF in the top's sign-off run is +5.3 ps, 0.2 ps under the +5.5 ps of `signoff_1`.
-- The leakage ECO at both levels, its sign-off configurations (`signoff/bdc_tile_eco.toml`,
-  `signoff/bdc_top_eco.toml`) and [doc/vt_leakage.rst](doc/vt_leakage.rst), whose figures still come
-  from runs on the layouts of faf8d76.
-- The hand-off (`make handoff`, [doc/integration.rst](doc/integration.rst)), built so far only from
-  stand-in inputs, and release 1.0.
+- The top's die area against its goal (listed in `signoff/pending` for `bdc_top` and `bdc_top_eco`).
+- Hold at FF in the top's sign-off run is +5.3 ps, 0.2 ps under the +5.5 ps of `signoff_1`, in both
+  `signoff_2` and `eco_1`.
+- Release 1.0: `make signoff` now runs the recovery, its sign-off runs and the hand-off after the
+  closed levels (827d50f), but has not yet run whole, and `signoff run --release` has not been run.
+- The hand-off's constraints source the sign-off command's `at_mean_arrival` helper from this
+  machine, and its GDS has not been through DRC or LVS apart from the top's recovery sign-off.
 
 ## Building and testing
 
@@ -91,7 +98,7 @@ passed and failed steps.
 | `make LEVEL=<level> eco`, `make eco-views` | the leakage recovery on a closed level's routed database, its layout and the tile's views from it |
 | `make LEVEL=<level> eco-timing`, `eco-vt-leakage` | both modes at every corner, and the threshold mix and TT leakage, before and after the recovery |
 | `make handoff` | the block's GDS, abstract, timing models, netlists, SPEF and constraints with a checksum manifest, from the recovery databases |
-| `make signoff` | both levels from the RTL to GDS, both whole sign-off runs (recorded in `runs/signoff.csv`), then the project's checks of the closed levels, with one summary line a step (the recovery and the hand-off are not yet among its steps) |
+| `make signoff` | both levels from the RTL to GDS and through the leakage recovery, the four sign-off runs (recorded in `runs/signoff.csv`), the project's checks of the closed levels and the timing, threshold, flat timing, clock and view checks of the recovered ones, and the hand-off, with one summary line a step |
 
 `build/` may be a link to a cache folder. A stage reruns when the content of its inputs changes.
 
