@@ -13,8 +13,10 @@ set route_hold_margin 10
 set route_edge_hold_uncertainty 22
 
 # hold slack that the repair on extracted wires aims for, in ps, since sign-off reads hold
-# 2 to 4 ps worse than the flow
-set routed_hold_margin 6
+# 2 to 4 ps worse than the flow. At 6, signoff_2 read the top's hold at FF 1.0 ps under the
+# flow's 6.3 (5.3 ps, on scan paths from the egress skid to the beat registers), 0.2 ps short
+# of signoff_1's 5.5, so it aims for 8.
+set routed_hold_margin 8
 
 set route_seed 1
 
