@@ -19,7 +19,8 @@ in that folder checks them.
 ================================================  ========================================================
 File                                              Content
 ================================================  ========================================================
-``bdc_top.gds``                                   layout, with the tiles' own layout merged in
+``bdc_top.gds``                                   layout, with the tiles' own layout merged in: the file
+                                                  that the sign-off of the top's leakage recovery read
 ``bdc_top.lef``                                   abstract with the outline, the pins and the used layers
 ``bdc_top_ss.lib``, ``_tt.lib``, ``_ff.lib``      timing model per corner, with the clock insertion on clk
 ``bdc_top.v``, ``bdc_tile.v``                     routed netlists of the top and of the tile

@@ -12,7 +12,7 @@ HANDOFF_FILES := bdc_top.gds bdc_top.lef $(foreach corner,$(HANDOFF_CORNERS),bdc
 	bdc_top.v bdc_tile.v $(foreach corner,$(HANDOFF_CORNERS),bdc_top_$(corner).spef bdc_tile_$(corner).spef) \
 	bdc_top.func.sdc bdc_top.shift.sdc
 
-HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP)/,final.odb final.def final.v \
+HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP)/,final.odb final.def final.gds final.v \
 		$(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef)) \
 	$(addprefix $(HANDOFF_TILE)/,final.gds final.v views/bdc_tile.lef \
 		$(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef views/bdc_tile_$(corner).lib))
@@ -55,13 +55,10 @@ $(HANDOFF_DIR)/bdc_top.lef: $(HANDOFF_WORK)/inputs.sha256 flow/handoff/abstract.
 	$(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 	@cat $(HANDOFF_WORK)/bdc_top_pins.txt
 
-# the tiles' own layout goes in whole, and the memories stay empty cells under their own name
-$(HANDOFF_DIR)/bdc_top.gds: $(HANDOFF_WORK)/inputs.sha256 flow/bdc_top/stream_gds.py
-	$(PYTHON_EXE) flow/bdc_top/stream_gds.py --def $(HANDOFF_TOP)/final.def --platform $(PLATFORM_DIR) --top bdc_top \
-		--lef $(abspath $(HANDOFF_TILE)/views/bdc_tile.lef) --lef $(abspath $(PLATFORM_DIR)/lef/fakeram_256x64.lef) \
-		--block $(HANDOFF_TILE)/final.gds --black-box fakeram_256x64 --out $@ >$(HANDOFF_WORK)/gds.log 2>&1 \
-		|| { tail -n 4 $(HANDOFF_WORK)/gds.log; rm -f $@; exit 1; }
-	@tail -n 3 $(HANDOFF_WORK)/gds.log
+# the layout that the sign-off of the top's leakage recovery read, with the tiles' own layout
+# merged in and the memories as empty cells under their own name, taken as it is
+$(HANDOFF_DIR)/bdc_top.gds: $(HANDOFF_WORK)/inputs.sha256
+	cp $(HANDOFF_TOP)/final.gds $@
 
 $(HANDOFF_DIR)/bdc_top.v: $(HANDOFF_WORK)/inputs.sha256
 	cp $(HANDOFF_TOP)/final.v $@
