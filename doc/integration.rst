@@ -150,10 +150,14 @@ Ports                                        Direction  Budget (func)
 
 The constraints take 30 ps of setup and 8 ps of hold uncertainty, 5% early and late derate on cells
 and nets, a ``BUFx4_ASAP7_75t_R`` driver on every input and 4 fF on every output. In shift mode every
-port has 2 ns of a 5 ns period, with ``scan_en`` and ``rst_n`` held at 1. The constraints name the
-register nearest the mean arrival by the sign-off command's ``at_mean_arrival``. A flow without it
-can count each budget from the clock edge instead and add the mean arrival of the corner (table
-above).
+port has 2 ns of a 5 ns period, with ``scan_en`` and ``rst_n`` held at 1. The project's constraints find the
+register nearest the mean arrival with the sign-off command's ``at_mean_arrival`` helper. The
+hand-off's copies name that register's clock pin instead (``-reference_pin``), as found on the
+routed block at SS and FF together, so that they read without the helper: ``make handoff`` writes
+each copy in one session and reads it alone in a second, which fails unless it gives the same
+setup and hold slack at SS and FF as the project's constraints. A flow that reads the timing models
+alone can count each budget from the clock edge instead and add the mean arrival of the corner
+(table above).
 
 Reset
 -----

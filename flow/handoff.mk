@@ -1,6 +1,6 @@
 # the block for chip integration, from the leakage recovery databases of both levels
 
-.PHONY: handoff handoff-fault
+.PHONY: handoff handoff-fault handoff-sdc-fault
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
@@ -72,9 +72,18 @@ $(HANDOFF_DIR)/bdc_top_%.spef: $(HANDOFF_WORK)/inputs.sha256
 $(HANDOFF_DIR)/bdc_tile_%.spef: $(HANDOFF_WORK)/inputs.sha256
 	cp $(HANDOFF_TILE)/final_$*.spef $@
 
-$(HANDOFF_DIR)/bdc_top.%.sdc: constraints/bdc_top.%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# the constraints of each mode with the budgets' reference register named, so that they read
+# without the sign-off command's helper; a second session reads the copy alone and must give
+# the slacks of the project's constraints
+$(HANDOFF_DIR)/bdc_top.%.sdc: $(HANDOFF_WORK)/inputs.sha256 flow/handoff/sdc.tcl constraints/bdc_top.%.sdc \
+		flow/bdc_top/setup.tcl flow/lib/corners.tcl
+	@rm -f $@
+	@MODE=$* $(call handoff_session,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log); status=$$?; \
+	grep -E '^(sdc|FAIL) ' $(HANDOFF_WORK)/sdc_$*.log; test $$status -eq 0 || exit 1; \
+	slacks="$$(sed -n 's/^slacks //p' $(HANDOFF_WORK)/sdc_$*.log)"; test -n "$$slacks" || exit 1; \
+	MODE=$* CHECK="$$slacks" $(call handoff_session,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/sdc_check_$*.log); \
+	status=$$?; grep -E '^(sdc|FAIL) ' $(HANDOFF_WORK)/sdc_check_$*.log; \
+	test $$status -eq 0 && test -s $@
 
 # the manifest step with one file of the hand-off missing
 handoff-fault:
@@ -88,3 +97,19 @@ handoff-fault:
 	@grep '^FAIL ' $(CHECKS)/fault_handoff/manifest.log
 	@test ! -e $(CHECKS)/fault_handoff/manifest.sha256
 	@echo "handoff-fault: the missing file was caught"
+
+# the second session of the constraints' copy, given a copy that counts the budgets from the
+# clock edge in place of the named register, must refuse it
+handoff-sdc-fault: $(HANDOFF_DIR)/bdc_top.func.sdc
+	@rm -rf $(CHECKS)/fault_sdc
+	@mkdir -p $(CHECKS)/fault_sdc
+	sed -E 's/-reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_DIR)/bdc_top.func.sdc >$(CHECKS)/fault_sdc/bdc_top.func.sdc
+	@! grep -q reference_pin $(CHECKS)/fault_sdc/bdc_top.func.sdc
+	@slacks="$$(sed -n 's/^slacks //p' $(HANDOFF_WORK)/sdc_func.log)"; test -n "$$slacks" || exit 1; \
+	if MODE=func CHECK="$$slacks" TOP_ECO=$(HANDOFF_TOP) TILE_ECO=$(HANDOFF_TILE) OUT=$(CHECKS)/fault_sdc \
+		WORK=$(CHECKS)/fault_sdc PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_splash -threads $(THREADS) \
+		flow/handoff/sdc.tcl >$(CHECKS)/fault_sdc/check.log 2>&1; then \
+		echo "handoff-sdc-fault: the copy without its reference register passed"; exit 1; \
+	fi
+	@grep '^FAIL sdc func' $(CHECKS)/fault_sdc/check.log
+	@echo "handoff-sdc-fault: the copy without its reference register was caught"
