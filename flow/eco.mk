@@ -1,7 +1,7 @@
 # leakage recovery on a closed level: cells with slack take a higher threshold on its own
 # wires, and the result gets its own layout, views and reports
 
-.PHONY: eco eco-views eco-timing eco-vt-leakage eco-vt-leakage-fault
+.PHONY: eco eco-views eco-timing eco-timing-fault eco-vt-leakage eco-vt-leakage-fault
 
 ECO_DIR = build/$(LEVEL)/eco
 ECO_CORNERS := ss tt ff
@@ -57,15 +57,17 @@ $(foreach block,$(BLOCKS_bdc_top),$(eval $(call eco_views_rule,$(block))))
 eco-views: $(call eco_block_views,bdc_top)
 
 # Both modes at every corner, one session each, for the closed database and the ECO's. Only
-# the ECO's rows decide: the closed top reads -12.1 ps at an input port here, with the register
-# that this session picks for the port budgets, where its sign-off read +6.7 ps.
-eco_timing = { ODB=$(1) SPEF=$(2) MODE=$(3) CORNER=$(4) OUT=$(ECO_DIR)/timing/$(5)_$(3)_$(4).txt BLOCK_VIEWS=$(6) \
-	$(call eco_session,$(LEVEL),flow/eco/timing.tcl,$(ECO_DIR)/timing/$(5)_$(3)_$(4).log); status=$$?; \
-	grep '^timing ' $(ECO_DIR)/timing/$(5)_$(3)_$(4).log | sed 's/^/$(5) /' || echo "$(5) $(3) $(4): no timing line"; \
-	test $$status -eq 0; }
+# the ECO's rows decide. A session's own status stays in rc, apart from the loop's status, which
+# a later row would otherwise overwrite. ECO_SDC_DIR lets the fault read other constraints.
+ECO_SDC_DIR ?= constraints
+ECO_TIMING_DIR ?= $(ECO_DIR)/timing
+eco_timing = { ODB=$(1) SPEF=$(2) MODE=$(3) CORNER=$(4) OUT=$(ECO_TIMING_DIR)/$(5)_$(3)_$(4).txt BLOCK_VIEWS=$(6) \
+	SDC_DIR=$(ECO_SDC_DIR) $(call eco_session,$(LEVEL),flow/eco/timing.tcl,$(ECO_TIMING_DIR)/$(5)_$(3)_$(4).log); rc=$$?; \
+	grep '^timing ' $(ECO_TIMING_DIR)/$(5)_$(3)_$(4).log | sed 's/^/$(5) /' || echo "$(5) $(3) $(4): no timing line"; \
+	test $$rc -eq 0; }
 
 eco-timing: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(call eco_block_views,$(LEVEL))
-	@mkdir -p $(ECO_DIR)/timing
+	@mkdir -p $(ECO_TIMING_DIR)
 	@status=0; \
 	for mode in $(ECO_MODES); do \
 		for corner in $(ECO_CORNERS); do \
@@ -76,6 +78,22 @@ eco-timing: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(call eco_block_views,$(
 		done; \
 	done; \
 	exit $$status
+
+# the functional constraints with the period cut to 700 ps, which the ECO's rows must fail, read
+# ahead of the shift mode's rows, which pass and must not hide them
+eco-timing-fault:
+	@rm -rf $(CHECKS)/fault_eco_timing
+	@mkdir -p $(CHECKS)/fault_eco_timing/sdc
+	sed 's/^set period 892.8$$/set period 700/' constraints/$(LEVEL).func.sdc >$(CHECKS)/fault_eco_timing/sdc/$(LEVEL).func.sdc
+	@grep -q '^set period 700$$' $(CHECKS)/fault_eco_timing/sdc/$(LEVEL).func.sdc
+	cp constraints/$(LEVEL).shift.sdc $(CHECKS)/fault_eco_timing/sdc/
+	@if $(MAKE) --no-print-directory eco-timing ECO_SDC_DIR=$(CHECKS)/fault_eco_timing/sdc \
+		ECO_TIMING_DIR=$(CHECKS)/fault_eco_timing >$(CHECKS)/fault_eco_timing/run.log 2>&1; then \
+		echo "eco-timing-fault: the cut period passed"; exit 1; \
+	fi
+	@grep '^eco timing' $(CHECKS)/fault_eco_timing/run.log
+	@grep -q '^eco timing shift ff' $(CHECKS)/fault_eco_timing/run.log
+	@echo "eco-timing-fault: the cut period was caught"
 
 # threshold mix and leakage of the closed netlist and the ECO's
 eco-vt-leakage: $(ECO_DIR)/final.v build/$(LEVEL)/final.v

@@ -32,11 +32,15 @@ foreach block $blocks {
 }
 read_db $::env(ODB)
 
-set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+# The wires come first: the constraints count the port budgets from the register nearest the
+# mean clock arrival, which they find as they are read, and without the wires they took a late
+# register (452.8 ps against a mean of 405.8 ps at SS on the top).
 source $kit/setRC.tcl
-set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+set ::clock_tree_built 1
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+read_sdc $sdc_dir/$level.$mode.sdc
+set_propagated_clock [all_clocks]
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
