@@ -39,21 +39,21 @@ ASAP7 has one set of extraction rules, so the three SPEF files of a level hold t
 Outline and pins
 ----------------
 
-The outline is 330.48 by 220.32 um (``eco_1``). Signal pins lie on the block's edges, and the
+The outline is 330.48 by 220.32 um (``release_1_0``). Signal pins lie on the block's edges, and the
 abstract gives each pin's shape.
 
-===============================================  =====  ======  =========================  =========
+===============================================  =====  ======  =========================  ===============
 Ports                                            Edge   Layer   Place along the edge (um)  Run
-===============================================  =====  ======  =========================  =========
-``clk``                                          north  M7      x = 165.26, the middle     ``eco_1``
-``gin_valid``, ``gin_data``, ``gin_ready``       west   M4      y = 123.47 to 129.90       ``eco_1``
-``gout_valid``, ``gout_data``, ``gout_ready``    west   M4      y = 107.24 to 119.63       ``eco_1``
-``rst_n``                                        west   M6      y = 110.22                 ``eco_1``
-``mask_valid``, ``mask_data``, ``mask_ready``    north  M5, M7  x = 2.32 to 38.42          ``eco_1``
-``scan_en``                                      south  M5      x = 165.23, the middle     ``eco_1``
-``scan_in``, ``scan_out`` 0 to 14 and 24 to 103  south  M5, M7  x = 2.65 to 326.70         ``eco_1``
-``scan_in``, ``scan_out`` 15 to 23               east   M4      y = 118.57 to 134.08       ``eco_1``
-===============================================  =====  ======  =========================  =========
+===============================================  =====  ======  =========================  ===============
+``clk``                                          north  M7      x = 165.26, the middle     ``release_1_0``
+``gin_valid``, ``gin_data``, ``gin_ready``       west   M4      y = 123.47 to 129.90       ``release_1_0``
+``gout_valid``, ``gout_data``, ``gout_ready``    west   M4      y = 107.24 to 119.63       ``release_1_0``
+``rst_n``                                        west   M6      y = 110.22                 ``release_1_0``
+``mask_valid``, ``mask_data``, ``mask_ready``    north  M5, M7  x = 2.32 to 38.42          ``release_1_0``
+``scan_en``                                      south  M5      x = 165.23, the middle     ``release_1_0``
+``scan_in``, ``scan_out`` 0 to 14 and 24 to 103  south  M5, M7  x = 2.65 to 326.70         ``release_1_0``
+``scan_in``, ``scan_out`` 15 to 23               east   M4      y = 118.57 to 134.08       ``release_1_0``
+===============================================  =====  ======  =========================  ===============
 
 The router and the forward core reach the block at its west and north edges. The pins of the top's
 own chains are placed next to the flops at the chain ends, so their places follow each rebuild.
@@ -70,16 +70,16 @@ Supply
 
 VDD and VSS are joined on M9 alone, by straps that run the full height of the block.
 
-===  =====  ======  ======  =====  ======================  ==============  =========
+===  =====  ======  ======  =====  ======================  ==============  ===============
 Net  Layer  Straps  Width   Pitch  Straps at x (um)        y (um)          Run
-===  =====  ======  ======  =====  ======================  ==============  =========
-VDD  M9     16      1.6 um  20 um  8.76 + 20 k, to 308.76  2.15 to 218.17  ``eco_1``
-VSS  M9     17      1.6 um  20 um  6.16 + 20 k, to 326.16  2.15 to 218.17  ``eco_1``
-===  =====  ======  ======  =====  ======================  ==============  =========
+===  =====  ======  ======  =====  ======================  ==============  ===============
+VDD  M9     16      1.6 um  20 um  8.76 + 20 k, to 308.76  2.15 to 218.17  ``release_1_0``
+VSS  M9     17      1.6 um  20 um  6.16 + 20 k, to 326.16  2.15 to 218.17  ``release_1_0``
+===  =====  ======  ======  =====  ======================  ==============  ===============
 
 Below them, the two nets alternate on M8. Each has 41 straps, 1.6 um wide, from x = 3.56 to
 326.66 um at a 5.2 um pitch, VDD at y = 8.76 + 5.2 k um and VSS at y = 6.16 + 5.2 k um
-(``eco_1``).
+(``release_1_0``).
 
 The block's drop was measured with ideal supplies at points on every M9 strap, 40 um apart
 (y = 10.16 + 40 k um), so the chip's grid must meet each strap at least that often. The static drop
@@ -87,14 +87,14 @@ limit of 3% per rail is shared as 2% in the top's grid, measured from those poin
 tile's grid, measured from the tile's own pins. The drop in the chip's grid ahead of the M9 straps is
 not part of the block's share.
 
-===========================  =====  ===============  =============
+===========================  =====  ===============  ===============
 Figure                       Limit  Measured         Run
-===========================  =====  ===============  =============
-tile, worse rail             1%     0.28% (1.94 mV)  ``signoff_2``
-top, VDD                     2%     1.36% (9.54 mV)  ``signoff_2``
-top, VSS                     2%     1.66% (11.6 mV)  ``signoff_2``
-power in the workload at TT  n/a    226.7 mW         ``signoff_2``
-===========================  =====  ===============  =============
+===========================  =====  ===============  ===============
+tile, worse rail             1%     0.28% (1.93 mV)  ``release_1_0``
+top, VDD                     2%     1.36% (9.54 mV)  ``release_1_0``
+top, VSS                     2%     1.66% (11.6 mV)  ``release_1_0``
+power in the workload at TT  n/a    225.4 mW         ``release_1_0``
+===========================  =====  ===============  ===============
 
 Both rails of the top peak at the mask memories at the west end of the macro rows, VDD at
 ``u_mask.u_bank_0`` and VSS at ``u_mask.u_bank_3``.
@@ -108,23 +108,23 @@ clocked at that arrival. The timing models carry the insertion from the ``clk`` 
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so a chip tree can balance the block's
 registers against its own.
 
-===============================================  ==============  ==============  ==============  =============
+===============================================  ==============  ==============  ==============  ===============
 Figure (ps)                                      SS              TT              FF              Run
-===============================================  ==============  ==============  ==============  =============
-``min_clock_tree_path`` at clk slew 0 to 301 ps  323.8 to 397.0  250.3 to 307.8  207.6 to 255.2  ``eco_1``
-``max_clock_tree_path`` at clk slew 0 to 301 ps  413.1 to 485.1  308.6 to 369.4  249.3 to 300.6  ``eco_1``
-mean arrival at the top's registers              370.8           278.1           225.2           ``eco_1``
-same, behind a ``BUFx4_ASAP7_75t_R`` driver      408.8           301.0           240.4           ``signoff_2``
-flat insertion, earliest to latest register      340.8 to 471.0  n/a             209.0 to 274.8  ``eco_1``
-flat skew across the block                       80.2            n/a             35.8            ``eco_1``
-minimum period in the model                      890.2           722.4           636.3           ``eco_1``
-===============================================  ==============  ==============  ==============  =============
+===============================================  ==============  ==============  ==============  ===============
+``min_clock_tree_path`` at clk slew 0 to 301 ps  323.8 to 397.0  250.3 to 307.8  207.6 to 255.2  ``release_1_0``
+``max_clock_tree_path`` at clk slew 0 to 301 ps  412.8 to 484.8  308.3 to 369.2  249.6 to 300.8  ``release_1_0``
+mean arrival at the top's registers              370.8           278.1           225.1           ``release_1_0``
+same, behind a ``BUFx4_ASAP7_75t_R`` driver      408.6           300.8           240.2           ``release_1_0``
+flat insertion, earliest to latest register      340.8 to 470.7  n/a             209.0 to 275.2  ``release_1_0``
+flat skew across the block                       79.8            n/a             35.6            ``release_1_0``
+minimum period in the model                      887.8           726.7           639.1           ``release_1_0``
+===============================================  ==============  ==============  ==============  ===============
 
 The limits are 640 ps of insertion and 120 ps of skew across the block. The flat figures come from
 the clock report on the recovered netlists of both levels at SS and FF, with ``clk`` driven by
 ``BUFx4_ASAP7_75t_R``, whereas the models and the first arrival row take ``clk`` from an ideal
 source. The ``clk`` pin presents 13.0 fF at SS, 13.1 fF at TT and 13.2 fF at FF in the models
-(``eco_1``). In shift mode the clock runs at 5 ns.
+(``release_1_0``). In shift mode the clock runs at 5 ns.
 
 Port budgets
 ------------
@@ -175,7 +175,7 @@ Scan
 The block has 104 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 23 are the
 top's own, and tile *t* uses chains 24 + 10 *t* to 33 + 10 *t*. The chains shift on the rising edge
 of ``clk`` while ``scan_en`` is 1, which also enables every clock gate. No chain holds more than 450
-flops, and the longest holds 355, so 355 shift cycles load every chain (``signoff_2``). With
+flops, and the longest holds 355, so 355 shift cycles load every chain (``release_1_0``). With
 ``scan_en`` at 0 the scan inputs are ignored and the flops capture their functional data.
 
 Estimates
@@ -187,11 +187,11 @@ the memories is an estimate, and the chip must supply their layout.
 ================================  ===============================================  ==========================
 Figure                            Basis                                            Run
 ================================  ===============================================  ==========================
-memory timing in every run        typical view with 10% early and late derate      ``signoff_2``, ``eco_1``
-power, 226.7 mW                   typical view (70.1 mW), with 4 mW added to each  ``signoff_2``
+memory timing in every run        typical view with 10% early and late derate      ``release_1_0``
+power, 225.4 mW                   typical view (70.1 mW), with 4 mW added to each  ``release_1_0``
                                   of the 22 memories
-memory leakage, 2,835.8 uW at TT  typical view                                     ``signoff_2``
-memories in ``bdc_top.gds``       empty cells under their own name                 ``eco_1``
+memory leakage, 2,835.8 uW at TT  typical view                                     ``release_1_0``
+memories in ``bdc_top.gds``       empty cells under their own name                 ``release_1_0``
 ================================  ===============================================  ==========================
 
 Runs
@@ -199,11 +199,10 @@ Runs
 
 Each figure above names the run that made it.
 
-=============  ========  ====================================================================
-Run            Commit    What it is
-=============  ========  ====================================================================
-``signoff_2``  c581f21   ``make signoff`` from a clean clone, closed layouts of both levels
-``eco_1``      c393019   leakage recovery of both levels on the closed layouts of
-                         ``signoff_2``, with ``make handoff`` and ``make clock-report`` on
-                         the recovered databases
-=============  ========  ====================================================================
+===============  ========  ==================================================================
+Run              Commit    What it is
+===============  ========  ==================================================================
+``release_1_0``  608853c   ``make signoff`` from a clean clone: both levels to GDS, their
+                           leakage recovery, the four sign-off runs, the project's checks
+                           and ``make handoff``; the recovery's timing check again at f77a161
+===============  ========  ==================================================================

@@ -2,7 +2,7 @@ Threshold mix and leakage
 =========================
 
 Synthesis and the layout repairs reach for LVT and SLVT cells wherever a path is short of time, and
-they never give a faster cell back. On the closed levels the LVT and SLVT cells are a fifth to a
+they never give a faster cell back. On the closed levels the LVT and SLVT cells are a sixth to a
 half of the standard cells but carry over nine tenths of their leakage. A leakage recovery stage
 (the ECO) therefore follows each closed routed database, the tile first and then the top, and moves
 every cell that has the slack to the highest threshold that timing allows. The frozen RTL, the
@@ -56,9 +56,10 @@ tile needs no margin beyond the 5 ps of every other pin.
 Figures
 -------
 
-These figures come from run ``eco_1``: the closed layouts of ``signoff_2`` (commit c581f21) and the ECO
-scripts of commit 9ca4f71 run on them, by the make targets below. The port-path figures above come
-from the earlier layouts of faf8d76, on which the margin was derived.
+These figures come from run ``release_1_0``: ``make signoff`` from a clean clone at commit 608853c,
+which built the closed levels and ran the ECO of each on them; the ECO's timing check ran again at
+f77a161 after its fix. The port-path figures above come from the earlier layouts of faf8d76, on
+which the margin was derived.
 
 Cells by threshold
 ~~~~~~~~~~~~~~~~~~
@@ -90,21 +91,23 @@ the tile, 1,566 in the top) exist in RVT alone and are left out, and so are the 
      - 461 (2.8%)
    * - ``bdc_top``
      - closed
-     - 42,815
-     - 35,711 (83.4%)
-     - 4,927 (11.5%)
-     - 2,177 (5.1%)
+     - 42,942
+     - 35,341 (82.3%)
+     - 5,413 (12.6%)
+     - 2,188 (5.1%)
    * - ``bdc_top``
      - ECO
-     - 42,815
-     - 40,159 (93.8%)
-     - 2,311 (5.4%)
-     - 345 (0.8%)
+     - 42,942
+     - 39,863 (92.8%)
+     - 2,811 (6.5%)
+     - 268 (0.6%)
 
 Both levels meet the targets of at least 35% RVT and at most 28% SLVT. The tile moved 4,576 cells
-up (979 SLVT to LVT, 391 SLVT to RVT, 3,206 LVT to RVT) and kept 123 clock cells. The top moved
-5,184 cells up (727 SLVT to LVT, 1,113 SLVT to RVT, 3,344 LVT to RVT), lowered 17 on 15 port paths
-(9 RVT to LVT, 8 LVT to SLVT) and kept 846 clock and trunk cells.
+up (979 SLVT to LVT, 391 SLVT to RVT, 3,206 LVT to RVT), took one back and kept 123 clock cells.
+The top moved 5,449 cells up (927 SLVT to LVT, 993 SLVT to RVT, 3,529 LVT to RVT) and kept 846
+clock and trunk cells. It lowered none, since every port path of the closed top already kept the
+15 ps (its setup was +39.5 ps at SS in the flow's timing); on the layouts of ``signoff_2`` it had
+lowered 17 cells on 15 port paths.
 
 Leakage at TT
 ~~~~~~~~~~~~~
@@ -135,19 +138,20 @@ views as the power report's total, in uW.
      - 11.35
    * - ``bdc_top``
      - closed
-     - 4.803
-     - 11.867
-     - 38.329
-     - 55.00
+     - 4.715
+     - 11.809
+     - 38.093
+     - 54.62
    * - ``bdc_top``
      - ECO
-     - 5.576
-     - 6.723
-     - 14.618
-     - 26.92
+     - 5.450
+     - 7.111
+     - 13.472
+     - 26.03
 
 The top's figures are its own cells. Each tile copy adds its own 11.35 uW, so the block's cells
-leak 117.7 uW after the ECO against 278.3 uW before.
+leak 116.8 uW after the ECO against 277.9 uW before. The LVT and SLVT cells that remain still cost
+9.80 of the tile's 11.35 uW and 20.58 of the top's 26.03 uW.
 
 The 22 memories leak 2,835.80 uW at TT, about fifty times the closed top's own cells, and the
 ECO does not change them. That figure rests on the typical-only model of ``fakeram_256x64``, which
@@ -189,20 +193,20 @@ shift-mode setup has over 2.2 ns at every corner.
      - +5.8
    * - ``bdc_top``
      - closed
-     - +6.7
-     - +20.4
-     - +123.5
+     - +37.4
+     - +16.5
+     - +141.4
      - +13.3
-     - +184.6
-     - +5.3
+     - +198.2
+     - +6.9
    * - ``bdc_top``
      - ECO
-     - +5.5
-     - +24.3
-     - +130.6
-     - +14.9
-     - +189.8
-     - +5.3
+     - +8.7
+     - +25.4
+     - +129.2
+     - +16.5
+     - +191.6
+     - +6.9
 
 Flat timing of the top with its eight tiles, in functional mode, in ps:
 
@@ -217,20 +221,20 @@ Flat timing of the top with its eight tiles, in functional mode, in ps:
      - Hold FF
    * - closed
      - closed
-     - +0.5
-     - +20.6
-     - +185.4
+     - +25.5
+     - +17.2
+     - +206.4
      - +6.0
    * - ECO
      - ECO
      - +2.2
      - +24.1
-     - +189.2
+     - +194.8
      - +6.0
 
-With both ECO levels the worst flat setup path lies inside a tile (+2.2 ps, in ``u_tile_5``), and
-the next in the top (+2.6 ps, ``u_ingress`` to ``u_mask``). The closed pair's worst is +0.5 ps in the
-top. Hold at FF stays at the closed levels' +6.0 ps.
+With both ECO levels the worst flat setup path lies inside a tile (+2.2 ps, in ``u_tile_5``, from
+``product_exponent[6]`` to the adder's ``s1_small[0]``); the closed pair's worst, +25.5 ps, is the
+same kind of path in ``u_tile_7``. Hold at FF stays at the closed levels' +6.0 ps.
 
 Sources
 -------
@@ -242,11 +246,8 @@ Sources
      - Source
    * - cells and leakage by threshold
      - ``make eco-vt-leakage LEVEL=bdc_tile`` and ``LEVEL=bdc_top`` (``scripts/vt_leakage.tcl``)
-   * - sign-off slack, closed
-     - run ``signoff_2`` of both levels, on commit c581f21
-   * - sign-off slack, ECO
-     - run ``eco_1``: ``signoff/bdc_tile_eco.toml`` and ``signoff/bdc_top_eco.toml`` on the
-       layouts of ``signoff_2``, with commit c393019
+   * - sign-off slack, closed and ECO
+     - run ``release_1_0``: the four sign-off runs of ``make signoff`` at commit 608853c
    * - flat timing and clock report
      - ``make flat-timing`` and ``make clock-report`` with ``TOP_DIR`` and ``TILE_DIR`` set to
        each pair of folders
@@ -274,7 +275,11 @@ the tile's ECO layout:
    signoff run signoff/bdc_top_eco.toml
 
 ``eco-timing`` times both modes at every corner, one session each, for the closed database and
-the ECO's, and only the ECO's rows decide its result. The closed top reads -12.1 ps at an input port
-there, because the session picks its own register for the port budgets. The top's sign-off reads
+the ECO's, and only the ECO's rows decide its result, each failing it on its own. The session reads
+the wires before the constraints, so that the port budgets count from the register that sign-off
+picks. Before f77a161 it read them after, picked a late register (452.8 ps against a mean of
+405.8 ps at SS) and read the top's ECO at -4.4 ps at an input port, and that miss did not fail the
+target, because a later row's status overwrote it. With the fix the top's ECO reads +5.0 ps at SS
+(``release_1_0``), and ``make eco-timing-fault`` shows a miss ahead of passing rows failing it. The top's sign-off reads
 the tile's verdict from ``build/signoff/bdc_tile_eco/report.json`` (``tile_report`` under
 ``[vars]``).

@@ -103,4 +103,15 @@ The recovery steps ran by hand in the order of the new ``make signoff``, not thr
 streamed apart from the one that the top's recovery sign-off checked, and was not itself run
 through DRC or LVS.
 
+Correction
+----------
+
+``eco_timing_top`` passed here although its functional row at SS read -6.7 ps
+(``build/bdc_top/eco/timing/eco_func_ss.log``): the target kept each session's status in the loop's
+own variable, so that the later passing rows cleared it, and the session read the constraints
+before the wires, which made the port budgets count from a late register. Sign-off of
+``bdc_top_eco`` read +5.5 ps on the same database. Both faults were found in `release_1_0`_ and
+fixed at f77a161.
+
 .. _signoff_2: signoff_2.rst
+.. _release_1_0: release_1_0.rst

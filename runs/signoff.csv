@@ -35,31 +35,31 @@ bdc_top,bench_cycles,3215
 bdc_top,bench_measure_end_ns,4423.4
 bdc_top,bench_measure_start_ns,1556.5
 bdc_top,bench_survivors_per_cycle,0.893
-bdc_top,cell_area_um2,6752.29
+bdc_top,cell_area_um2,6714.02
 bdc_top,core_area_um2,42446.5
 bdc_top,die_area_um2,72811.4
 bdc_top,excepted_endpoints,0
 bdc_top,exceptions,2
-bdc_top,hold_slack_ns,0.005254
+bdc_top,hold_slack_ns,0.006871
 bdc_top,period_ns,0.8928
-bdc_top,power_mw,226.727
-bdc_top,setup_slack_ns,0.00674
+bdc_top,power_mw,226.673
+bdc_top,setup_slack_ns,0.037389
 bdc_top,synth_cells,29042
 bdc_top,timed_endpoints,49426
-bdc_top,wire_length_um,819097
+bdc_top,wire_length_um,818284
 bdc_top_eco,bench_cycles,3215
 bdc_top_eco,bench_measure_end_ns,4423.4
 bdc_top_eco,bench_measure_start_ns,1556.5
 bdc_top_eco,bench_survivors_per_cycle,0.893
-bdc_top_eco,cell_area_um2,6752.29
+bdc_top_eco,cell_area_um2,6714.02
 bdc_top_eco,core_area_um2,42446.5
 bdc_top_eco,die_area_um2,72811.4
 bdc_top_eco,excepted_endpoints,0
 bdc_top_eco,exceptions,2
-bdc_top_eco,hold_slack_ns,0.005254
+bdc_top_eco,hold_slack_ns,0.006871
 bdc_top_eco,period_ns,0.8928
-bdc_top_eco,power_mw,225.449
-bdc_top_eco,setup_slack_ns,0.005539
+bdc_top_eco,power_mw,225.388
+bdc_top_eco,setup_slack_ns,0.008721
 bdc_top_eco,synth_cells,29042
 bdc_top_eco,timed_endpoints,49426
-bdc_top_eco,wire_length_um,819097
+bdc_top_eco,wire_length_um,818284
