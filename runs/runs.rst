@@ -36,6 +36,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `floorplan_goal_1`_           global route  -102.0     -260.3      +8.9 FF    reports     n/a    61,182 die, trial F
 `signoff_2`_                  sign-off      +6.7       0.0         +5.3 FF    n/a         0      tile PASS, top open (goal)
 `eco_1`_                      leakage ECO   +5.5       0.0         +5.3 FF    n/a         0      tile PASS, top open (goal)
+`release_1_0`_                sign-off      +37.4      0.0         +6.9 FF    n/a         0      tile PASS, top open (goal)
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -63,3 +64,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _signoff_2: signoff_2.rst
 .. _eco_1: eco_1.rst
 .. _floorplan_goal_1: floorplan_goal_1.rst
+.. _release_1_0: release_1_0.rst
