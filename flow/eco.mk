@@ -16,8 +16,11 @@ eco_block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/eco/views/$(bloc
 
 eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 
-build/%/eco/final.odb: build/%/final.odb flow/eco/eco.tcl flow/eco/%.tcl flow/%/route.tcl constraints/%.func.sdc \
+build/%/eco/eco.stamp: FORCE build/%/final.odb flow/eco/eco.tcl flow/eco/%.tcl flow/%/route.tcl constraints/%.func.sdc \
 		$$(call eco_block_views,$$*)
+	$(call stamp,$(PNR_SETTINGS))
+
+build/%/eco/final.odb: build/%/eco/eco.stamp
 	@mkdir -p $(@D)/logs
 	@rm -f $(@D)/reports/eco_summary.txt
 	$(call eco_session,$*,flow/eco/eco.tcl,$(@D)/logs/eco.log)
@@ -28,25 +31,34 @@ build/%/eco/final.def build/%/eco/final.v build/%/eco/final.spef $(foreach corne
 	@test -f $@
 
 # the layout of a level without hardened blocks
-build/%/eco/final.gds: build/%/eco/final.def scripts/stream_gds.py
+build/%/eco/gds.stamp: FORCE build/%/eco/final.def scripts/stream_gds.py
+	$(call stamp,$(PLATFORM_DIR) top $(call level_top,$*))
+
+build/%/eco/final.gds: build/%/eco/gds.stamp
 	$(if $(BLOCKS_$*),$(error the ECO layout of $* holds blocks, which this merge leaves out))
-	$(PYTHON_EXE) scripts/stream_gds.py --def $< --platform $(PLATFORM_DIR) --top $(call level_top,$*) \
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(@D)/final.def --platform $(PLATFORM_DIR) --top $(call level_top,$*) \
 		--out $@ >$(@D)/logs/gds.log 2>&1
 	@tail -n 3 $(@D)/logs/gds.log
 
-build/bdc_top/eco/final.odb: flow/bdc_top/routing.tcl
+build/bdc_top/eco/eco.stamp: flow/bdc_top/routing.tcl
 
 # the top's ECO layout with the tile's ECO layout in whole; the memories stay empty cells
-build/bdc_top/eco/final.gds: build/bdc_top/eco/final.def build/bdc_tile/eco/final.gds build/bdc_tile/eco/views/bdc_tile.lef \
-		flow/bdc_top/stream_gds.py
-	$(PYTHON_EXE) flow/bdc_top/stream_gds.py --def $< --platform $(PLATFORM_DIR) --top bdc_top \
+build/bdc_top/eco/gds.stamp: FORCE build/bdc_top/eco/final.def build/bdc_tile/eco/final.gds \
+		build/bdc_tile/eco/views/bdc_tile.lef flow/bdc_top/stream_gds.py
+	$(call stamp,$(PLATFORM_DIR))
+
+build/bdc_top/eco/final.gds: build/bdc_top/eco/gds.stamp
+	$(PYTHON_EXE) flow/bdc_top/stream_gds.py --def build/bdc_top/eco/final.def --platform $(PLATFORM_DIR) --top bdc_top \
 		--lef build/bdc_tile/eco/views/bdc_tile.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 		--block build/bdc_tile/eco/final.gds --black-box fakeram_256x64 --out $@ >$(@D)/logs/gds.log 2>&1
 	@tail -n 4 $(@D)/logs/gds.log
 
 # timing views and abstract of a hardened block, one session a corner as for the closed level
 define eco_views_rule
-build/$(1)/eco/views/$(1)_%.lib: build/$(1)/eco/final.odb flow/eco/views.tcl constraints/$(1).func.sdc
+build/$(1)/eco/views_%.stamp: FORCE build/$(1)/eco/final.odb flow/eco/views.tcl constraints/$(1).func.sdc
+	$$(call stamp,$$(PNR_SETTINGS))
+
+build/$(1)/eco/views/$(1)_%.lib: build/$(1)/eco/views_%.stamp
 	@mkdir -p $$(@D)
 	CORNER=$$* $$(call eco_session,$(1),flow/eco/views.tcl,build/$(1)/eco/logs/views_$$*.log)
 
