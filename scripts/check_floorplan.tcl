@@ -5,6 +5,7 @@ set level $::env(LEVEL)
 set def_file $::env(DEF)
 set kit $::env(PLATFORM_DIR)
 source $::env(SETUP)
+set floorplan_utilization $utilization
 
 set failures 0
 proc fail {message} {
@@ -39,7 +40,7 @@ proc um {value} {
 
 # routing layers of the flow settings
 set top_layer [lindex [split $signal_layers -] end]
-set top_limit [dict get {bdc_tile M6 bdc_top M7} $level]
+set top_limit [dict get {bdc_tile M5 bdc_top M7} $level]
 if {$top_layer eq $top_limit} {
   pass "signal layers $signal_layers end at $top_limit"
 } else {
@@ -147,7 +148,8 @@ if {$level eq "bdc_tile"} {
   set utilization [expr {$cell_area / $core_area}]
   puts [format "figure utilization_pct %.1f" [expr {100 * $utilization}]]
   if {$utilization >= 0.60 && $utilization <= 0.85} {
-    pass [format "tile utilization %.1f%% after placement (70%% at the floorplan)" [expr {100 * $utilization}]]
+    pass [format "tile utilization %.1f%% after placement (%.0f%% at the floorplan)" [expr {100 * $utilization}] \
+      [expr {100 * $floorplan_utilization}]]
   } else {
     fail [format "tile utilization %.1f%%" [expr {100 * $utilization}]]
   }
@@ -162,26 +164,49 @@ if {$level eq "bdc_tile"} {
     fail [format "top's own cells fill %.1f%% of the free area, outside 15 to 70%%" $own]
   }
 
-  # the band between the tile array and the lowest macro row
+  # the band between the tile array and the lowest macro row, and the front end's room
+  # between the mask banks of each row
   set band_bottom [tcl::mathfunc::max {*}[lmap inst $tiles {[$inst getBBox] yMax}]]
   set band_top [tcl::mathfunc::min {*}[lmap inst $rams {[$inst getBBox] yMin}]]
-  set band_cells 0.0
+  set strip_top [tcl::mathfunc::max {*}[lmap inst $rams {[$inst getBBox] yMax}]]
+  set room_west [$core xMin]
+  set room_east [$core xMin]
+  foreach inst $rams {
+    if {[string match u_mask.* [$inst getName]]} {
+      set box [$inst getBBox]
+      if {[$inst getOrient] eq "MY"} {
+        set room_west [expr {max($room_west, [$box xMax])}]
+      } else {
+        set room_east [expr {max($room_east, [$box xMin])}]
+      }
+    }
+  }
+  set logic_cells 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
       continue
     }
     set box [$inst getBBox]
-    if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
-      set band_cells [expr {$band_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set in_band [expr {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top}]
+    set in_room [expr {[$box xMin] >= $room_west && [$box xMax] <= $room_east && [$box yMin] >= $band_top && [$box yMax] <= $strip_top}]
+    if {$in_band || $in_room} {
+      set logic_cells [expr {$logic_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
   }
-  set band [expr {100 * $band_cells / ([um [$core dx]] * [um [expr {$band_top - $band_bottom}]])}]
-  puts [format "figure top_band_utilization_pct %.1f" $band]
-  if {$band >= 40.0 && $band <= 75.0} {
-    pass [format "band %.1f um tall, its cells fill %.1f%% of it (40 to 75%%)" [um [expr {$band_top - $band_bottom}]] $band]
+  set band_area [expr {[um [$core dx]] * [um [expr {$band_top - $band_bottom}]]}]
+  set room_area [expr {[um [expr {$room_east - $room_west}]] * [um [expr {$strip_top - $band_top}]]}]
+  if {$room_area <= 0} {
+    fail "no front end room between the mask banks"
+    set room_area 0.0
+  }
+  set logic [expr {100 * $logic_cells / ($band_area + $room_area)}]
+  puts [format "figure top_band_utilization_pct %.1f" $logic]
+  if {$logic >= 35.0 && $logic <= 75.0} {
+    pass [format "band %.1f um tall and room %.1f um wide, their cells fill %.1f%% of them (35 to 75%%)" \
+      [um [expr {$band_top - $band_bottom}]] [um [expr {$room_east - $room_west}]] $logic]
   } else {
-    fail [format "band cells fill %.1f%% of it, outside 40 to 75%%" $band]
+    fail [format "band and room cells fill %.1f%% of them, outside 35 to 75%%" $logic]
   }
 }
 

@@ -56,18 +56,16 @@ place_pins -hor_layers M4 -ver_layers $pin_layer
 # taps well inside the 30 um rule
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
-# power: rails on M1 and M2, straps on M5 and M6, supply pins on the M6 straps for the
-# top's M7. Strap offsets and the 5.376 um pitch keep both straps of a pair on tracks.
+# power: rails on M1 and M2, straps on M5 with the supply pins on them, which the top's M6
+# straps join. Strap offsets and the 5.376 um pitch keep both straps of a pair on tracks.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
-define_pdn_grid -name core -pins M6
+define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.312
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376 -offset 0.392
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 pdngen

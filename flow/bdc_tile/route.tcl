@@ -1,5 +1,5 @@
 # global routing capacity held back on each layer for the detailed router
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 
 # margins of the repair on global routes, in ps; hold keeps some in hand for the top,
 # where a tile's hold read a few ps worse than alone

@@ -137,7 +137,7 @@ proc is_trunk_net {net} {
 # memories on the register tree
 # Each memory gets a buffer at the top of the band below its clock pin, driven from the
 # net that drives the nearest leaf buffer, so that it sits on the level of the registers
-# around it. Its pin (25 fF) lies up to 80 um into the macro rows, where there are no rows.
+# around it. Its pin (25 fF) lies up to 80 um into the macro rows.
 set leaf_buffers {}
 foreach tier [clock_levels] {
   foreach net $tier {
@@ -148,9 +148,11 @@ foreach tier [clock_levels] {
   }
 }
 
-set band_top 0
-foreach row [$block getRows] {
-  set band_top [expr {max($band_top, [[$row getBBox] yMax])}]
+set band_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin] - round($macro_halo * $dbu))}]
+  }
 }
 
 set buffer_master [[ord::get_db] findMaster $memory_buffer]

@@ -51,35 +51,29 @@ set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
 set row_height [microns [$site getHeight]]
 
 # outline
-# Tiles stand in two rows of four. The macros stand in mirrored pairs along the north
-# edge, either in one row or folded into two, and the logic band lies between them and
-# the tiles. The die is as wide as the wider of macro rows and tile array and at least
-# as tall as the stack, and the aspect rule sets the other side; the smaller die wins.
+# Tiles stand in two rows of four and set the die's width, and the 1.5:1 rule sets its
+# height. The memories stand in two rows of mirrored pairs along the north edge, and the
+# top's cells fill the band above the tiles and the rooms between the memory groups. The
+# top routes east to west on M6 over the tiles, which stop at M5.
 set pair_width [expr {2 * $ram_width + $pin_channel}]
 set single_width [expr {$ram_width + $pin_channel}]
-set array_width [expr {4 * $tile_width + 3 * $tile_channel}]
-set array_height [expr {2 * $tile_height + $tile_channel}]
-set macro_count [expr {[dict size $mask_banks] + [dict size $weight_banks]}]
 
-set best {}
-foreach {arrangement rows} {one 1 folded 2} {
-  set per_row [expr {$macro_count / $rows}]
-  set groups [expr {($per_row + 1) / 2}]
-  set row_width [expr {($per_row / 2) * $pair_width + ($per_row % 2) * $single_width + ($groups - 1) * 2 * $macro_halo}]
-  set width [expr {max($row_width, $array_width) + 2 * $core_margin}]
-  set band [expr {$top_area / $utilization / ($width - 2 * $core_margin)}]
-  set stack [expr {2 * $core_margin + $rows * $ram_height + $macro_halo + $band + $array_height}]
-  set height [expr {max($stack, $width / $aspect)}]
-  set height [expr {ceil($height / (8 * $row_height)) * 8 * $row_height}]
-  set width [expr {$aspect * $height}]
-  puts [format "outline %s row: %d macros a row %.1f um wide, tile array %.1f x %.1f um, band at least %.1f um, stack %.1f um, die %.2f x %.2f um (%.0f um2)" \
-    $arrangement $per_row $row_width $array_width $array_height $band $stack $width $height [expr {$width * $height}]]
-  if {$best eq "" || $width * $height < [lindex $best 1] * [lindex $best 2]} {
-    set best [list $rows $width $height $arrangement]
-  }
+# tile columns on a 0.192 um grid
+set tile_pitch [snap [expr {$tile_width + $tile_channel}] 0.192]
+set array_width [expr {3 * $tile_pitch + $tile_width}]
+set die_width [expr {$array_width + 2 * $core_margin}]
+set core_rows [expr {int(ceil(($die_width / $aspect - 2 * $core_margin) / $row_height - 1e-6))}]
+set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
+set die_width [expr {$aspect * $die_height}]
+set north_y [expr {$core_margin + ceil(($tile_height + $tile_row_channel) / $row_height - 1e-6) * $row_height}]
+set array_top [expr {$north_y + $tile_height}]
+set strip_bottom [expr {$die_height - $core_margin - 2 * $ram_height - $macro_row_gap}]
+set band [expr {$strip_bottom - $array_top - 2 * $macro_halo}]
+if {$band < $band_min} {
+  error [format "floorplan: the band is %.1f um tall, %.1f wanted" $band $band_min]
 }
-lassign $best macro_rows die_width die_height arrangement
-puts [format "outline: %s row, die %.2f x %.2f um, %.1f um2 of the top's own scan-mapped cells" $arrangement $die_width $die_height $top_area]
+puts [format "outline: die %.2f x %.2f um (%.0f um2), tile array %.1f x %.1f um, band %.1f um, %.1f um2 of the top's own scan-mapped cells" \
+  $die_width $die_height [expr {$die_width * $die_height}] $array_width [expr {$array_top - $core_margin}] $band $top_area]
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
@@ -91,65 +85,37 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Flush with the east and south core edges: the front end takes the room that is left at
 # the west end, beside the router pins. Tiles stay unmirrored, so that every tile has its
 # pins on its north edge, towards the band (south tiles are reached over the north ones).
-set array_x [expr {$die_width - $core_margin - $array_width}]
-set north_y [expr {$core_margin + ceil(($tile_height + $tile_channel) / $row_height) * $row_height}]
+set array_x [snap [expr {$die_width - $core_margin - $array_width}] 0.192]
 set tile_x [dict create]
 dict for {index inst} $tiles {
   set column [expr {$index % 4}]
-  set x [snap [expr {$array_x + $column * ($tile_width + $tile_channel)}] 0.192]
+  set x [expr {$array_x + $column * $tile_pitch}]
   set y [expr {$index < 4 ? $north_y : $core_margin}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
   dict set tile_x $column $x
 }
-set array_top [expr {$north_y + $tile_height}]
 
-# weight banks
-# Bank m holds neurons 4m to 4m+3, and tile t owns neurons LANES*t onwards, so a bank's
-# place is the middle of its neurons over the tiles below; a bank that two tiles share
-# falls between them. Banks of the south tiles (m >= LANES) lie under those of the north
-# tiles in a folded row, so that both rows feed one tile column.
-proc neuron_x {neuron} {
-  global lanes tile_x tile_width
-  set column [expr {($neuron / $lanes) % 4}]
-  expr {[dict get $tile_x $column] + ($neuron % $lanes + 0.5) * $tile_width / $lanes}
-}
-
-proc bank_x {bank} {
-  global lanes
-  set bank [expr {$bank % $lanes}]
-  set sum 0.0
-  for {set i 0} {$i < 4} {incr i} {
-    set sum [expr {$sum + [neuron_x [expr {4 * $bank + $i}]]}]
-  }
-  expr {$sum / 4}
-}
-
-# groups of each row, west to east: a pair faces its pins across the channel, the
-# west macro mirrored; a lone macro keeps its pins on the west side
-proc group {banks} {
-  global weight_banks
-  set insts [lmap bank $banks {dict get $weight_banks $bank}]
-  set ideal [expr {([bank_x [lindex $banks 0]] + [bank_x [lindex $banks end]]) / 2}]
-  list $insts $ideal
-}
-
+# memory rows
+# Bank m holds neurons 4m to 4m+3. The north tiles' banks (m < LANES) form the upper row and
+# the south tiles' banks the lower one, in pairs that face their pins across a channel (the
+# west macro mirrored), and a lone last bank keeps its pins on the west side.
 set rows {}
-if {$macro_rows == 2} {
-  foreach first [list 0 $lanes] masks {{0 1} {2 3}} {
-    set row [list [list [lmap bank $masks {dict get $mask_banks $bank}] 0]]
-    for {set bank 0} {$bank < $lanes} {incr bank 2} {
-      set banks [expr {$bank + 1 < $lanes ? [list [expr {$first + $bank}] [expr {$first + $bank + 1}]] : [expr {$first + $bank}]}]
-      lappend row [group $banks]
-    }
-    lappend rows $row
-  }
-} else {
-  set row [list [list [lmap bank {0 1} {dict get $mask_banks $bank}] 0] [list [lmap bank {2 3} {dict get $mask_banks $bank}] 0]]
-  for {set bank 0} {$bank < $lanes} {incr bank} {
-    lappend row [group [list $bank [expr {$bank + $lanes}]]]
+foreach first [list 0 $lanes] masks {{0 1} {2 3}} {
+  set row [list [list [lmap bank $masks {dict get $mask_banks $bank}]]]
+  for {set bank 0} {$bank < $lanes} {incr bank 2} {
+    set banks [expr {$bank + 1 < $lanes ? [list [expr {$first + $bank}] [expr {$first + $bank + 1}]] : [expr {$first + $bank}]}]
+    lappend row [list [lmap index $banks {dict get $weight_banks $index}]]
   }
   lappend rows $row
+}
+
+# The two mask banks of a row stand either side of the front end's room, with their pins
+# facing into it, and the west one is flush with the west edge. The weight banks stand
+# together at the east end, west to east in bank order, so that the room takes all the
+# width that they leave.
+proc is_mask {insts} {
+  string match u_mask.* [[lindex $insts 0] getName]
 }
 
 proc group_width {insts} {
@@ -157,42 +123,31 @@ proc group_width {insts} {
   expr {[llength $insts] == 2 ? $pair_width : $single_width}
 }
 
-# Each group goes to its ideal place unless that overlaps the group to its west, and a row
-# that runs past the east edge is pushed back west. The mask banks are flush with the
-# west edge.
 set core_west $core_margin
 set core_east [expr {$die_width - $core_margin}]
 set row_y [expr {$die_height - $core_margin - $ram_height}]
 foreach row $rows {
   set lefts {}
-  set east $core_west
-  foreach item $row {
-    lassign $item insts ideal
-    set width [group_width $insts]
-    set left [expr {max($ideal - $width / 2, $east + 2 * $macro_halo)}]
-    if {$east == $core_west} {
-      set left $core_west
-    }
-    lappend lefts $left
-    set east [expr {$left + $width}]
+  set x $core_east
+  for {set i [expr {[llength $row] - 1}]} {$i > 0} {incr i -1} {
+    set x [expr {$x - [group_width [lindex $row $i 0]]}]
+    set lefts [linsert $lefts 0 $x]
+    set x [expr {$x - 2 * $macro_halo}]
   }
-  set west $core_east
-  for {set i [expr {[llength $row] - 1}]} {$i >= 0} {incr i -1} {
-    set width [group_width [lindex $row $i 0]]
-    set limit [expr {$west == $core_east ? $core_east - $width : $west - 2 * $macro_halo - $width}]
-    if {[lindex $lefts $i] > $limit} {
-      lset lefts $i $limit
-    }
-    set west [lindex $lefts $i]
+  set lefts [linsert $lefts 0 $core_west]
+  set mask_width [expr {$x - $core_west}]
+  set front_end_room [expr {$mask_width - 2 * $single_width}]
+  if {$front_end_room < $front_end_min} {
+    error [format "floorplan: the front end's room is %.1f um wide, %.1f wanted" $front_end_room $front_end_min]
   }
-  if {$west < $core_west} {
-    error "floorplan: macro row needs [format %.1f [expr {$core_west - $west}]] um more width"
-  }
+  puts [format "macro row: front end room %.1f um between the mask banks" $front_end_room]
 
   foreach item $row left $lefts {
     set insts [lindex $item 0]
-    set width [group_width $insts]
-    if {[llength $insts] == 2} {
+    if {[is_mask $insts]} {
+      place_macro -macro_name [[lindex $insts 0] getName] -location [list [snap $left 0.048] $row_y] -orientation MY
+      place_macro -macro_name [[lindex $insts 1] getName] -location [list [snap [expr {$left + $mask_width - $ram_width}] 0.048] $row_y] -orientation R0
+    } elseif {[llength $insts] == 2} {
       place_macro -macro_name [[lindex $insts 0] getName] -location [list [snap $left 0.048] $row_y] -orientation MY
       place_macro -macro_name [[lindex $insts 1] getName] -location [list [snap [expr {$left + $ram_width + $pin_channel}] 0.048] $row_y] -orientation R0
     } else {
@@ -206,15 +161,8 @@ foreach row $rows {
 }
 set macro_bottom [expr {$row_y + $ram_height + $macro_row_gap}]
 
-# keep-outs: no rows in the macro strip and its halo, so that the top's cells stay in the
-# band (the gaps between groups would draw the mask logic away from it), and blockages in
-# the channels between tiles of a row, whose short rows get no tap
-set strip_bottom [expr {round(($macro_bottom - $macro_halo) * $dbu)}]
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $strip_bottom} {
-    odb::dbRow_destroy $row
-  }
-}
+# keep-outs: blockages in the channels between tiles of a row, whose short rows get no tap.
+# The rooms between memory groups keep their rows.
 foreach y [list $core_margin $north_y] {
   for {set column 0} {$column < 3} {incr column} {
     set x1 [expr {[dict get $tile_x $column] + $tile_width}]
@@ -239,7 +187,9 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set origin [$row getOrigin]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block ${name}_1 $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$row_site getWidth]
+  if {$sites > 0} {
+    odb::dbRow_create $block ${name}_1 $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$row_site getWidth]
+  }
 }
 
 set band_bottom [expr {$array_top + $macro_halo}]
@@ -249,7 +199,7 @@ puts [format "band: %.2f to %.2f um, %.1f um tall over %.1f um" $band_bottom $ba
 
 # pins
 # Router links and the reset enter at the west edge beside the front end, the mask link
-# at the north edge above the mask banks, the clock at the middle of the north edge.
+# at the north edge above the front end's room between the mask banks, the clock at the middle of the north edge.
 # Scan pins of each tile column are on the south edge below it.
 proc port_names {patterns} {
   lmap port [get_ports $patterns] {get_full_name $port}
@@ -257,10 +207,10 @@ proc port_names {patterns} {
 
 set_io_pin_constraint -pin_names [port_names {gin_valid gin_data* gin_ready}] -group
 set_io_pin_constraint -pin_names [port_names {gout_valid gout_data* gout_ready}] -group
-set_io_pin_constraint -pin_names [port_names {gin_* gout_* rst_n}] -region left:$band_bottom-$band_top
+set_io_pin_constraint -pin_names [port_names {gin_* gout_* rst_n}] -region left:$band_bottom-[expr {$die_height - $core_margin}]
 
-set mask_x1 $core_west
-set mask_x2 [expr {$core_west + $pair_width}]
+set mask_x1 [expr {$core_west + $single_width}]
+set mask_x2 [expr {$mask_x1 + $front_end_room}]
 set_io_pin_constraint -pin_names [port_names {mask_*}] -region top:$mask_x1-$mask_x2
 
 place_pin -pin_name clk -layer M7 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
@@ -276,10 +226,11 @@ dict for {column x} $tile_x {
   }
   set_io_pin_constraint -pin_names $names -region bottom:$x-[expr {$x + $tile_width}]
 }
-# The enable reaches every tile and flop of the top, so it enters at the middle of the south
-# edge, which is nearest to the farthest of them. The top's own chain pins are placed once
-# the chains are stitched, near their ends.
-place_pin -pin_name scan_en -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+# The enable reaches every tile and flop of the top, so it enters at the east edge level
+# with the band, from which its tree reaches the tiles' pins and the rooms; from the south
+# edge it crossed the tile array unbuffered. The top's own chain pins are placed once the
+# chains are stitched, near their ends.
+place_pin -pin_name scan_en -layer M4 -location [list $die_width [expr {($band_bottom + $band_top) / 2}]] -force_to_die_boundary
 set names {}
 for {set chain 0} {$chain < $top_chains} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -321,9 +272,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The core's M5 and M6 straps stay out of the channel between the tile rows: along the
-# south tiles' pin edge they left the router no room into the pins.
+# The tiles' supply pins are their M5 straps, which M6 straps of the top join to its M7. The
+# core's M5 and M6 straps stay out of the channel between the tile rows: along the south
+# tiles' pin edge they left the router no room into the pins. Over the tiles M6 carries the
+# top's east to west wires, so its straps there take every other pitch of the core's.
 define_pdn_grid -name tiles -macro -cells bdc_tile -halo [list 0 [expr {$north_y - $core_margin - $tile_height}] 0 0]
+add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.096 -pitch 10.752 -offset 0.392
+add_pdn_connect -grid tiles -layers {M5 M6}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -name memories -macro -cells fakeram_256x64 -halo [list $macro_halo $macro_halo]

@@ -5,7 +5,14 @@ set blocks {bdc_tile}
 # floorplan
 set core_margin 2.16
 set aspect 1.5
-set tile_channel 6.0
+# Tiles of a row carry no pins on their sides, so their channels only keep the halo. The
+# channel between the rows holds the vias down from M7 into the south tiles' pins.
+set tile_channel 2.1
+set tile_row_channel 4.0
+# least width between the mask banks of each row, beside the router pins
+set front_end_min 40.0
+# least height of the band between the tiles and the memories
+set band_min 12.0
 # mirrored pairs face their pins across this channel, reached on M5 and above
 set pin_channel 2.88
 set macro_halo 1.08
