@@ -37,6 +37,8 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `signoff_2`_                  sign-off      +6.7       0.0         +5.3 FF    n/a         0      tile PASS, top open (goal)
 `eco_1`_                      leakage ECO   +5.5       0.0         +5.3 FF    n/a         0      tile PASS, top open (goal)
 `release_1_0`_                sign-off      +37.4      0.0         +6.9 FF    n/a         0      tile PASS, top open (goal)
+`traffic_1`_                  global route  n/a        n/a         n/a        n/a         n/a    nets over north-south cuts
+`floorplan_goal_2`_           route         +2.4       0.0         +10.2 FF   15          0      61,182 die, candidate g1
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -65,3 +67,5 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _eco_1: eco_1.rst
 .. _floorplan_goal_1: floorplan_goal_1.rst
 .. _release_1_0: release_1_0.rst
+.. _traffic_1: traffic_1.rst
+.. _floorplan_goal_2: floorplan_goal_2.rst

@@ -1,0 +1,74 @@
+Floorplans at the goal outline with M6 over the tiles
+=====================================================
+
+The seven trials of floorplan_goal_1 kept release_1_0's stack and lost the top's east-west
+capacity with the band: a tile took M1 to M6, so the top had no horizontal layer over a tile. Here
+the tile gives up M6. It routes on M2 to M5 with its supply pins on its M5 straps, and the top adds
+M6 straps over each tile at 10.752 um, joined down to the tile's M5 and up to its own M7, so that
+every tile leaves the top about 1,200 M6 tracks east to west. The tile alone used M6 for 6% of its
+wire in release_1_0 (3,434 of 60,110 um) and global routing filled 24% of its resources, so it
+loses little.
+
+Every candidate has the die of floorplan_goal_1, 302.94 x 201.96 um (61,182 um2, 1.5:1), set by
+four 73.008 um tiles at a 75.072 um pitch (2.064 um channels) and the margins. The north tile row
+starts 4.05 um above the south one. The runs used the flow's own stages at 8 threads on the
+working tree at 8b3cbde with the edits named below, and the last one is commit c55f278. Timing is
+setup at SS and hold at FF.
+
+=========  =================================================  ============  =============  ===========  =======================
+candidate  floorplan                                          placed (ps)   global route   overflow     routed
+=========  =================================================  ============  =============  ===========  =======================
+g1a        tile at 80% (42.93 um tall, band 21.0 um), banks   -206.7        not run        not run      not run
+           at release_1_0's places over their neurons, mask
+           pair at the west edge, rows kept in the rooms
+           between bank groups
+g1b        as g1a, the two mask banks of each row either       -178.6        not run        not run      not run
+           side of a 30 um front end room, their pins facing
+           it, mask pins above the room
+g1c        as g1b, weight banks together at the east end,      -205.9        +50.1 / +10.5  118 tracks   0 violations,
+           front end room 83.7 um                                                                        +54.2 / +10.5
+g1c-fence  as g1c, the front end's registers fenced in the    -369.3        not run        not run      not run
+           room and the band below it for global placement
+g1         as g1c, tile at 78% (44.01 um tall, band 18.8 um)   -74.4         -29.3 / +10.1  15 tracks    0 violations,
+                                                                                                         +2.4 / +10.2
+=========  =================================================  ============  =============  ===========  =======================
+
+- g1a: the mask logic settled in the room 120 um east of the mask banks (x 146 um) and its paths
+  from the banks' clock to ``u_mask.survived`` ran 362 um of wire. Nothing of the front end fits
+  the west end of the band, which the egress chain and the feeders of tile 0 also need.
+- g1b: ``gin_data[65]`` to ``u_ingress.head_data[65]`` took 331 um (the head register went to the
+  top of the room, 75 um above the pins), and the mask decisions still went to the middle room
+  (x 190 to 206 um). A 30 um room holds too little of the front end.
+- g1c: only two paths failed at placement, from ``u_reset.rst_top_n`` to bank 8's enables (230 um,
+  still unbuffered), and the next stood at +40.8 ps. The overflow lay in the band above tile 2
+  (x 168 to 196 um, 78 of the 118 tracks on M4), where 191 cells of ``u_compact.g_queue[1]`` had
+  followed the issue unit's loads east. The routed tile read hold at FF +2.5 ps: at 80% the hold
+  repair on global routes ended at +3.2 ps with "unable to repair all hold checks within margin"
+  and its legalizer at 86.3%.
+- g1c-fence: the fence held the named registers but not the unnamed logic between them, and the
+  mask paths grew to 400 to 740 um of wire. The fence was dropped.
+- g1: at 78% the tile's hold repair reaches its margin (+7.8 ps at FF, setup +24.8 ps, 0 router
+  violations). At placement only ``scan_en`` misses, from its pin on the east edge to the tiles'
+  pins (-74.4 ps, before its tree is built). After the clock tree, setup is +23.4 ps and hold
+  +15.8 ps, with insertion 394.1 ps and skew 40.7 ps at SS. Global routing leaves 15 tracks on
+  15 gcell edges. The repair on extracted wires brings setup from -29.3 ps to +2.4 ps, and hold is
+  +10.2 ps.
+
+The worst path of g1 is ``u_tile_3/drain_valid`` to ``u_egress.g_beat[4].data[46]``: beat 4 is loaded
+from tile 3 at the north-east and tile 4 at the south-west, and the valid reaches 128 selects
+through nine buffers after the tile's own 330 ps. Its traffic over the cuts is counted in
+traffic_1.
+
+The commit message of c55f278 gives the band of g1c (21 um). The band of g1 is 18.8 um.
+
+Outcome
+-------
+
+g1 meets the goal and is the floorplan of the flow from c55f278. Its sign-off runs are recorded
+in the next record. The die-area goal's pending rows stay until sign-off passes.
+
+Not done
+--------
+
+The families with the front end in the middle of the memory strip, or with the memories split
+between the north and south edges, were not built, since g1 routed clean at the goal outline.
