@@ -72,7 +72,7 @@ proc expected_sides {level name} {
   switch -glob -- $name {
     clk { return north }
     mask_* { return north }
-    gin_* - gout_* - rst_n { return west }
+    gin_* - gout_* - rst_n - scan_en { return west }
     scan_* { return {south east} }
   }
   return {}

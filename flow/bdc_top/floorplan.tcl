@@ -125,7 +125,8 @@ proc group_width {insts} {
 
 set core_west $core_margin
 set core_east [expr {$die_width - $core_margin}]
-set row_y [expr {$die_height - $core_margin - $ram_height}]
+# the rows' top stays inside the core on the 0.048 um macro grid
+set row_y [snap [expr {$die_height - $core_margin - $ram_height}] 0.048]
 foreach row $rows {
   set lefts {}
   set x $core_east
@@ -198,8 +199,9 @@ puts [format "band: %.2f to %.2f um, %.1f um tall over %.1f um" $band_bottom $ba
   [expr {$band_top - $band_bottom}] [expr {$core_east - $core_west}]]
 
 # pins
-# Router links and the reset enter at the west edge beside the front end, the mask link
-# at the north edge above the front end's room between the mask banks, the clock at the middle of the north edge.
+# Router links and the reset enter at the west edge within the band, below the front end's
+# room, since the west mask bank takes the edge above it, the mask link at the north edge
+# above the room between the mask banks, the clock at the middle of the north edge.
 # Scan pins of each tile column are on the south edge below it.
 proc port_names {patterns} {
   lmap port [get_ports $patterns] {get_full_name $port}
@@ -207,7 +209,7 @@ proc port_names {patterns} {
 
 set_io_pin_constraint -pin_names [port_names {gin_valid gin_data* gin_ready}] -group
 set_io_pin_constraint -pin_names [port_names {gout_valid gout_data* gout_ready}] -group
-set_io_pin_constraint -pin_names [port_names {gin_* gout_* rst_n}] -region left:$band_bottom-[expr {$die_height - $core_margin}]
+set_io_pin_constraint -pin_names [port_names {gin_* gout_* rst_n}] -region left:[expr {$band_bottom + 2}]-$band_top
 
 set mask_x1 [expr {$core_west + $single_width}]
 set mask_x2 [expr {$mask_x1 + $front_end_room}]
@@ -226,11 +228,12 @@ dict for {column x} $tile_x {
   }
   set_io_pin_constraint -pin_names $names -region bottom:$x-[expr {$x + $tile_width}]
 }
-# The enable reaches every tile and flop of the top, so it enters at the east edge level
-# with the band, from which its tree reaches the tiles' pins and the rooms; from the south
-# edge it crossed the tile array unbuffered. The top's own chain pins are placed once the
-# chains are stitched, near their ends.
-place_pin -pin_name scan_en -layer M4 -location [list $die_width [expr {($band_bottom + $band_top) / 2}]] -force_to_die_boundary
+# The enable reaches every tile and flop of the top, and most of the flops stand in the front
+# end's room, so it enters at the west edge at the band's foot, from which its tree runs up into
+# the room and east along the band to the tiles' pins. From the east edge it reached the room
+# through 17 buffers, and from the south edge it crossed the tile array unbuffered. The top's own
+# chain pins are placed once the chains are stitched, near their ends.
+place_pin -pin_name scan_en -layer M4 -location [list 0 [expr {$band_bottom + 0.5}]] -force_to_die_boundary
 set names {}
 for {set chain 0} {$chain < $top_chains} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
