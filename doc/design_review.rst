@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases
 through it. Each row gives the failing case that was found, its severity, the change that the
 specification makes, and the testbench run or flow report that covers it. Testbench runs are named by
-their plusargs (``test=NAME``). Rows R13 and R14 come from a second review of the plan.
+their plusargs (``test=NAME``). Rows R13 and R14 come from a second review of the plan, and rows R15 to
+R23 from a review of the floorplan at the goal outline (commit c55f278, the candidate ``g1`` of the
+second floorplan record), worked on its routed database.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +115,68 @@ their plusargs (``test=NAME``). Rows R13 and R14 come from a second review of th
      - medium
      - The flush test is made on the rounded sum, and a flushed result is +0.
      - ``test=fpcorner``.
+   * - R15
+     - The top does not keep the tiles' port budgets (357 ps after the mean clock arrival). On
+       ``g1`` the feed weights reached tiles 1, 2, 4, 5 and 6 26 to 239 ps late, ``scan_en`` all
+       tiles 8 to 86 ps late, and the egress needed ``drain_valid`` 280 to 292 ps before the budget
+       allows. Release 1.0 broke the same budgets (tile 4's feed 100 ps late).
+     - high
+     - Fences for the feed registers above their tiles were tried and dropped, since the placer then
+       kept every other cell out of the band. After R17 and R18 the feeds of tiles 1, 4, 5 and 6
+       arrive 1 to 72 ps late, ``scan_en`` reaches tile 1 25 ps late, and ``drain_valid`` is needed
+       38 to 229 ps early. The paths close flat, and the item stays open.
+     - The tile pin report ``make tile-budgets``, flat timing across both levels, and the pending
+       row ``bdc_top.tile_budgets``.
+   * - R16
+     - Setup at SS was +2.4 ps with 333 endpoints under 30 ps, led by ``u_tile_3/drain_valid`` into
+       the load enable of egress beat 4, which tiles 3 and 4 load from opposite corners. The leakage
+       ECO keeps 5 ps of setup in hand on ordinary pins.
+     - high
+     - With R17 and R18 the worst paths moved into the mask unit (+1.5 ps) and 21 endpoints are
+       under 30 ps. The ECO swaps only where slack allows, and its timing is checked at every
+       corner.
+     - ``make eco-timing`` at both levels, the sign-off runs of both recovery configurations, and
+       flat timing of the recovered levels.
+   * - R17
+     - The router pins stood on the west edge beside the west mask bank, 78 to 115 um from their
+       head registers, and ``gin_data`` met by +16.9 ps.
+     - medium
+     - The router pins are held to the band below the front end's room (8ed9998). ``gin_data[16]``
+       then meets by +60.4 ps.
+     - Sign-off timing of the ports, and the floorplan check's pin edges.
+   * - R18
+     - ``scan_en`` entered on the east edge and reached the room, which holds most of the top's
+       flops, through 17 buffers (+10.6 ps in func mode).
+     - medium
+     - ``scan_en`` enters at the west edge at the band's foot (8ed9998): +107.2 ps.
+     - Sign-off timing of ``scan_en``, and the floorplan check, which expects it on the west edge.
+   * - R19
+     - Eight registers of ``u_weights.g_column[1].row_address`` lay 47.7 to 48.1 ps after the mean
+       arrival at SS, over the 44.6 ps rule.
+     - low
+     - On the layout of 8ed9998 no top register lies beyond 44.6 ps. Four memory clock pins lie 45.6 to
+       48.9 ps early, which the rule does not cover.
+     - The sign-off's port skew item (``port_skew/func/SS/clk``).
+   * - R20
+     - The upper memory row ended 0.024 um above the core, since the macro grid rounded its place up.
+     - low
+     - The row's place is rounded down to the 0.048 um grid.
+     - The floorplan check and the sign-off's placement check.
+   * - R21
+     - Most of the top's own chain pins lie on the south edge, while the plan put them on the east.
+     - low
+     - The specification states that each chain's pins go to the nearer of the south and east edges.
+     - The floorplan check's pin edges.
+   * - R22
+     - The tile's supply now enters on its M5 straps, and neither level's drop analysis covers an M5
+       strap between two of the top's M6 straps (reasoned at about 0.13% a rail).
+     - low
+     - The estimate is kept against the top's 2% in the specification (Power grid).
+     - The drop checks of both sign-off runs. The estimate itself is not run.
+   * - R23
+     - The floorplan check's band range was moved to the band and the room together (35 to 75%) while
+       the specification still gave 40 to 75% for the band alone, where the placed band held 34.3%.
+     - low
+     - The specification derives the new range: the scan-mapped cells alone fill 35% of the band and
+       the room.
+     - The floorplan check in CI.

@@ -140,9 +140,14 @@ In shift mode every port has 2 ns. An input with a 360 ps budget leaves 892.8 - 
 derate and setup, for the pin buffer and the wire to its register, so every functional port is registered
 within a few micrometres of its pin.
 
-The tile's ports are timed against budgets of their own, which the top must keep. The feed inputs arrive
-from the feed registers beside the macros over about 130 um of M7 to the south tiles, and the drain
-outputs go to the egress chain in the band.
+The tile's ports are timed against budgets of their own. The feed inputs arrive from the feed
+registers in the band, over the north tiles on M7 to the south tiles, and the drain outputs go to the
+egress chain in the band. The top keeps the budgets of the controls, the deltas and the reset, but not
+all of them: with the weight banks at the east end, the feed weights of some tiles arrive after their
+budget, and the egress needs ``drain_valid`` well before the tile may deliver it, since one valid
+opens the load of 256 beat registers. These paths are closed flat across the two levels, where the
+tile's own input and output paths take less than their budgets, and ``make tile-budgets`` reports each
+tile pin against its budget.
 
 ===========================  ==========  =============
 Tile port                    Direction   Budget
@@ -175,64 +180,63 @@ span three banks), and a drain takes nine beats. The top's own logic synthesizes
 Floorplan
 ---------
 
-The outline is 1.5:1. The 22 macros (16.72 by 42 um) stand in two rows of 11 along the north edge,
-unrotated, in mirrored pairs whose pin edges face a 2.88 um channel, since every macro pin is on its west
-edge on M4 and is reached on M5 and above over the macros. The four mask banks form the west end of the
-rows. Each pair of weight banks stands above the tile column whose tiles read it, the north tiles' banks in
-the upper row and the south tiles' in the lower row. Below the rows runs the top's logic band, with the
-front end (ingress, mask logic, compactor, queues, issue, egress, reset) at its west end and the feeders
-along it. The tile array (two rows of four, 6 um channels) fills the south part and is flush with the
-east edge.
+The outline is 1.5:1, 302.94 x 201.96 um (61,182 um2). The tile array (two rows of four) fills the
+south part of the core from its west to its east edge, and its width sets the die's. The 22 macros
+(16.72 by 42 um) stand in two rows of 11 along the north edge, unrotated, since every macro pin is on
+its west edge on M4 and is reached on M5 and above over the macros. In each row a mask bank stands
+mirrored at the west edge and the other unmirrored 83.7 um further east, so that both face their pins
+into the room between them, where the front end (ingress, mask logic, compactor, queues, issue,
+configuration, reset) is placed beside the router pins. The nine weight banks of the row follow
+together up to the east edge in bank order, in mirrored pairs whose pin edges face a 2.88 um channel
+and a last bank on its own, the north tiles' banks in the upper row and the south tiles' in the lower
+row. The band between the lower row and the tiles, 18.8 um tall within the macros' halos, holds the
+feeders, the column registers and the egress chain.
 
-The plan put the macros in one row that set the die's width. The measured tiles are far smaller than
-the plan's estimate, so the row would be wider than the tile array and the 1.5:1 rule would then leave
-most of the die empty. The floorplan script derives both outlines from the measured areas and keeps the
-smaller:
+The tiles route on M1 to M5 and the top on M1 to M7, so the top's east to west wires cross the tiles
+on M6. Over a memory only M5 and above are free, and with tiles that took M6 the top's only
+horizontal layer over the tile rows was gone, which is why the goal outline with release 1.0's tiles
+left a band of 3 to 11 um that could not carry the top's traffic (see the run records of the
+floorplan at the goal outline). M8 and M9 carry the core's power grid.
 
-=================  ===============  ================  ================
-Outline            macro row width  stacked height    die
-=================  ===============  ================  ================
-one row of 22      421.1 um         170.2 um          427.7 x 285.1 um
-two rows of 11     212.0 um         219.0 um          330.5 x 220.3 um
-=================  ===============  ================  ================
-
-Each tile is sized at 70% utilization from its scan-mapped netlist (2,307 um2 of cells at ``LANES`` = 9),
-which gives a core of 3,295 um2. A tile width of about 73 um gives the smallest 1.5:1 die once the two
-macro rows (86 um with their spacing), the band and the tile rows are stacked, because a wider tile
-widens the array past the die and a narrower one raises the stack. The tile is therefore 73.0 um wide
-and 48.9 um high. The band holds the top's own cells at a placement density of 63%.
-
-The die area has a goal at each level, the outline that the starting utilization gives:
+Each tile is sized at 78% utilization from its scan-mapped netlist (2,307 um2 of cells at ``LANES`` =
+9) over a core 70.85 um wide, which gives 155 rows and a tile of 73.0 x 44.0 um. At 80% the tile's
+hold repair ran out of room. Four tiles at a pitch of 75.07 um (2.06 um channels) and the core
+margins give the die's width, and the 1.5:1 rule its height. The stack then holds the two tile rows
+and the 4.05 um channel between them (94.2 um with the south margin), the band and the memory rows
+(84.6 um with their 0.58 um gap).
 
 =========  ===========  ==================================================================
 Level      Goal         Derivation
 =========  ===========  ==================================================================
-bdc_tile   3,600 um2    scan-mapped cells (2,307 um2) at 70%, with the core margin
-                        (73.0 x 48.9 um, 3,570 um2, as built)
+bdc_tile   3,600 um2    scan-mapped cells (2,307 um2) at 70%, with the core margin; as built
+                        at 78%, 73.0 x 44.0 um (3,213 um2)
 bdc_top    61,600 um2   eight tiles (28,560 um2), and the top's own scan-mapped cells
                         (5,092 um2) with the 22 memories (15,449 um2) at 63% of the rest
-                        (32,600 um2), at 1.5:1 about 304 x 203 um
+                        (32,600 um2), at 1.5:1 about 304 x 203 um; as built 302.9 x 202.0
+                        um (61,182 um2)
 =========  ===========  ==================================================================
 
-The tile meets its goal. The top does not: its width is set by the tile array (four tiles and three
-channels, 310 um) and the 1.5:1 rule then sets its height, so the die is 330.5 x 220.3 um (72,811 um2)
-and the top's own cells fill about 20% of its free area (die less macros and tiles) and about 54% of
-the band. Goal-sized outlines (61,182 um2) with rows between the weight bank groups were taken to
-global routing and one to detailed routing, and none closed (see the run records of the floorplan
-at the goal outline).
+Both levels meet their goals. The band and the room together measure about 14,500 um2 (21.0 um by
+the core's width, and 89.5 um between the mask banks by the rows' 84.6 um), so the top's scan-mapped
+cells alone fill 35% of them, and the top's own cells fill about 29% of its free area (die less
+macros and tiles).
 
 The floorplan check holds these figures of the placed levels within ranges: the tile's cells between
-60% and 85% of its core, the top's own cells between 15% and 70% of its free area, and the band's
-cells between 40% and 75% of the band. The low ends catch a die that has grown beyond what its cells
-and the tile array need, and the high ends leave room for the tree and for timing repair.
+60% and 85% of its core, the top's own cells between 15% and 70% of its free area, and the cells of
+the band and the room between 35% and 75% of them. The low ends catch a die that has grown beyond
+what its cells and the tile array need, and the high ends leave room for the tree and for timing
+repair.
 
-Router pins and ``rst_n`` are on the west edge within the band, mask pins on the north edge above the
-mask banks, ``clk`` at the middle of the north edge, and scan pins on the south and east edges. Each
-tile's pins are on its north edge, above the lanes that use them. The registers of ``gout_valid`` and
-``gout_data`` and their output inverters are fenced beside their pins, because the output budget of
-``gout_data`` is counted from a clock that can arrive 55 ps earlier than the top's own registers (in flat
-timing, from a tile register), while the egress chain that feeds them has a whole cycle to cross the
-band. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the core's power grid.
+Router pins, ``rst_n`` and ``scan_en`` are on the west edge within the band, below the front end's
+room, since the west mask bank takes the edge above it. ``scan_en`` enters at the band's foot,
+nearest to the room that holds most of the top's flops, and its tree runs east along the band to the
+tiles. Mask pins are on the north edge above the room, ``clk`` at the middle of the north edge, each
+tile column's scan pins on the south edge below it, and the top's own chain pins on whichever of the
+south and east edges lies nearer to a chain's ends. Each tile's pins are on its north edge on M5, above the lanes
+that use them. The registers of ``gout_valid`` and ``gout_data`` and their output inverters are
+fenced beside their pins, because the output budget of ``gout_data`` is counted from a clock that can
+arrive 55 ps earlier than the top's own registers (in flat timing, from a tile register), while the
+egress chain that feeds them has a whole cycle to cross the band.
 
 Clock
 -----
@@ -242,8 +246,8 @@ The insertion delay from the block's clock pin to any flop or SRAM is at most 64
 targets are 250 ps and 40 ps of skew inside a tile, about 220 ps from the clk pin to the tile clock pins,
 and 600 ps and 100 ps across the block. The top's tree is a balanced trunk from the clk pin to the eight
 tile clock pins and to the top's registers, with the SRAM clock pins on the register tree. The branch to a
-south tile is over 300 um long, which repeated M4 to M6 wire cannot cover within the budget at SS, so the
-trunk is routed on M7 and uses low-Vt buffers that the leakage ECO leaves alone. M7 runs north to south
+south tile runs about 270 um from the clk pin (over 300 um at release 1.0's outline, which repeated M4
+to M6 wire could not cover within the budget at SS), so the trunk is routed on M7 and uses low-Vt buffers that the leakage ECO leaves alone. M7 runs north to south
 and M8 carries only the grid, so the trunk's east to west runs take M6. The trunk's rule doubles the
 spacing alone, because the kit allows no M6 or M7 wire between 0.032 and 0.16 um wide. Each tile's clock
 pin is buffered so that its flops' mean arrival meets that of the top's registers, and every top
@@ -262,9 +266,10 @@ flops form 24 chains of their own. Each clock gate's test enable is ``scan_en``.
 Power grid
 ----------
 
-Tiles have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top adds M5 straps
-over the SRAMs' M4 supply pins, M7 straps over the whole die joined to the tiles' M6, and the M8 and M9
-straps of the core's grid, which feeds the block at points on every M9 strap every 40 um. The static
+Tiles have M1 and M2 rails and M5 straps, with their supply pins on the M5 straps. The top adds M5
+straps over the SRAMs' M4 supply pins, M6 straps over each tile at 10.752 um (every other pitch of its
+own, since M6 carries its east to west wires there) joined to the tiles' M5, M7 straps over the whole
+die, and the M8 and M9 straps of the core's grid, which feeds the block at points on every M9 strap every 40 um. The static
 drop limit of 3% per rail is shared as 1% in the tile and 2% in the top, because the drops of the two
 levels add. Each macro counts 4 mW.
 

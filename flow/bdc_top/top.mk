@@ -2,7 +2,7 @@
 
 TILE_VIEWS := build/bdc_tile/views/bdc_tile.lef $(foreach corner,ss tt ff,build/bdc_tile/views/bdc_tile_$(corner).lib)
 
-.PHONY: views top-report
+.PHONY: views top-report tile-budgets
 
 views: $(TILE_VIEWS)
 
@@ -39,8 +39,9 @@ build/bdc_top/reports/placed.png: build/bdc_top/placed.odb flow/bdc_top/picture.
 		>build/bdc_top/logs/picture.log 2>&1
 
 # the top's clock tree: its scripts stay out of the stamps of the floorplan and placement
+# and the reports on routed databases stay out of every stamp
 LEVEL_FILES = $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/views.tcl flow/$(1)/stage_cts.tcl \
-	flow/$(1)/clock_report.tcl $(TOP_ROUTE_FILES),$(wildcard flow/$(1)/*.tcl))
+	flow/$(1)/clock_report.tcl flow/$(1)/cut_traffic.tcl flow/$(1)/tile_budgets.tcl $(TOP_ROUTE_FILES),$(wildcard flow/$(1)/*.tcl))
 
 build/bdc_top/cts.stamp: flow/bdc_top/stage_cts.tcl flow/bdc_top/clock_report.tcl
 
@@ -88,3 +89,9 @@ build/bdc_top/final.gds: build/bdc_top/final.def build/bdc_tile/final.gds flow/b
 build/bdc_top/reports/final.png: build/bdc_top/final.def flow/bdc_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash flow/bdc_top/picture.tcl \
 		>build/bdc_top/logs/picture_final.log 2>&1
+
+# the top's signals at the tiles' pins against the tiles' own port budgets, a report
+tile-budgets: build/bdc_top/final.odb
+	LEVEL=bdc_top PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_splash -threads $(THREADS) \
+		flow/bdc_top/tile_budgets.tcl >build/bdc_top/logs/tile_budgets.log 2>&1
+	@cat build/bdc_top/reports/tile_budgets.txt
