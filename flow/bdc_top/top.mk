@@ -6,8 +6,12 @@ TILE_VIEWS := build/bdc_tile/views/bdc_tile.lef $(foreach corner,ss tt ff,build/
 
 views: $(TILE_VIEWS)
 
-# one session a corner, so that each view carries only its own corner's delays
-build/bdc_tile/views/bdc_tile_%.lib: build/bdc_tile/final.odb flow/bdc_tile/views.tcl constraints/bdc_tile.func.sdc
+# one session a corner, so that each view carries only its own corner's delays; a view is written
+# again when the content of its inputs changes
+build/bdc_tile/views_%.stamp: FORCE build/bdc_tile/final.odb flow/bdc_tile/views.tcl constraints/bdc_tile.func.sdc
+	$(call stamp,$(PNR_SETTINGS) views $*)
+
+build/bdc_tile/views/bdc_tile_%.lib: build/bdc_tile/views_%.stamp
 	@mkdir -p $(@D) build/bdc_tile/logs
 	CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_splash -threads $(THREADS) flow/bdc_tile/views.tcl \
 		>build/bdc_tile/logs/views_$*.log 2>&1
