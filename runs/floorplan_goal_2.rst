@@ -31,6 +31,14 @@ g1c-fence  as g1c, the front end's registers fenced in the    -369.3        not 
            room and the band below it for global placement
 g1         as g1c, tile at 78% (44.01 um tall, band 18.8 um)   -74.4         -29.3 / +10.1  15 tracks    0 violations,
                                                                                                          +2.4 / +10.2
+g2         as g1, the room flush with the west edge and the    n/a           -490.5 /       12,536       9,765
+           mask banks as a facing pair east of it, router                   +10.1          tracks       violations
+           pins beside the room, scan_en on the west edge,
+           feed registers fenced above their tile columns
+g3         as g1, router pins within the band, scan_en on     -68.8         failed         52,660       not run
+           the west edge, feed registers fenced                                            tracks
+g4         as g3 without the fences, upper memory row        +9.6          +15.1 / +10.6  25 tracks    0 violations,
+           rounded down into the core (8ed9998)                                                          +1.5 / +12.2
 =========  =================================================  ============  =============  ===========  =======================
 
 - g1a: the mask logic settled in the room 120 um east of the mask banks (x 146 um) and its paths
@@ -54,6 +62,26 @@ g1         as g1c, tile at 78% (44.01 um tall, band 18.8 um)   -74.4         -29
   15 gcell edges. The repair on extracted wires brings setup from -29.3 ps to +2.4 ps, and hold is
   +10.2 ps.
 
+A review of g1 on its routed database (its rows are R15 to R23 of the design review) found the
+router pins on the west edge beside the west mask bank, 78 to 115 um from their head registers, and
+``scan_en`` reaching the room, which holds most of the top's flops, through 17 buffers from the east
+edge, both with little slack, and feed weights that reached five tiles 26 to 239 ps after the tiles'
+budget. g2 to g4 answer these findings:
+
+- g2: with the mask pair's pins in its own channel, the mask unit's wires crossed the pair's west
+  macro, and global routing overflowed over it (x 80 to 100 um, 8,356 of the tracks on M6), as in
+  trial E of floorplan_goal_1. The mask banks stay either side of the room.
+- g3: the placer kept every other cell out of the fenced band, so that the front end's room took
+  nearly all of the top's cells (the placement picture shows the band almost empty), and global
+  routing failed. Fences stay out of the flow, as in g1c-fence.
+- g4: the router pins in the band meet by +60.4 ps at ``gin_data[16]`` (+16.9 ps in g1) and
+  ``scan_en`` by +107.2 ps (+10.6 ps). At SS 21 endpoints lie under 30 ps (333 in g1), and the worst
+  paths are now inside the mask unit, from ``u_mask.u_waiting.read_pointer[2]`` to the words of mask
+  line 3. No top register lies more than 44.6 ps from the mean arrival at SS. The tiles' budgets are
+  still not kept everywhere (``make tile-budgets``): feed weights reach tiles 1, 4, 5 and 6 1.1 to
+  71.8 ps late, ``scan_en`` reaches tile 1 24.6 ps late, and the egress needs ``drain_valid`` 38 to
+  229 ps before the tiles may deliver it. Flat timing closes these paths.
+
 The worst path of g1 is ``u_tile_3/drain_valid`` to ``u_egress.g_beat[4].data[46]``: beat 4 is loaded
 from tile 3 at the north-east and tile 4 at the south-west, and the valid reaches 128 selects
 through nine buffers after the tile's own 330 ps. Its traffic over the cuts is counted in
@@ -64,8 +92,13 @@ The commit message of c55f278 gives the band of g1c (21 um). The band of g1 is 1
 Outcome
 -------
 
-g1 meets the goal and is the floorplan of the flow from c55f278. Its sign-off runs are recorded
-in the next record. The die-area goal's pending rows stay until sign-off passes.
+g4 (8ed9998) meets the goal and is the floorplan of the flow. The top was rebuilt from a clean build
+of 4e069a4 and gave the same final DEF, byte for byte, and on that build every check of the project
+passed: equivalence at both levels, the scan shift (104 and 10 chains) and reset simulations, flat
+timing (setup +1.5 ps at SS, hold +7.8 ps at FF; recovered +3.6 ps and +8.1 ps), the clock report
+(insertion at most 433.8 ps, skew 81.1 ps at SS and 44.7 ps at FF), the tile views' clock insertion,
+and the recovery's timing at every corner and mode. Its sign-off runs are in the record of the
+release that follows.
 
 Not done
 --------

@@ -38,7 +38,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `eco_1`_                      leakage ECO   +5.5       0.0         +5.3 FF    n/a         0      tile PASS, top open (goal)
 `release_1_0`_                sign-off      +37.4      0.0         +6.9 FF    n/a         0      tile PASS, top open (goal)
 `traffic_1`_                  global route  n/a        n/a         n/a        n/a         n/a    nets over north-south cuts
-`floorplan_goal_2`_           route         +2.4       0.0         +10.2 FF   15          0      61,182 die, candidate g1
+`floorplan_goal_2`_           route         +1.5       0.0         +12.2 FF   25          0      61,182 die, candidate g4
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
