@@ -3,18 +3,18 @@ bdc_tile,bench_cycles,3215
 bdc_tile,bench_measure_end_ns,4423.4
 bdc_tile,bench_measure_start_ns,1556.5
 bdc_tile,bench_survivors_per_cycle,0.893
-bdc_tile,cell_area_um2,2474.63
-bdc_tile,core_area_um2,3309.31
-bdc_tile,die_area_um2,3567.9
+bdc_tile,cell_area_um2,2486.66
+bdc_tile,core_area_um2,2964.99
+bdc_tile,die_area_um2,3213.08
 bdc_tile,excepted_endpoints,0
 bdc_tile,exceptions,2
-bdc_tile,hold_slack_ns,0.005731
+bdc_tile,hold_slack_ns,0.0075
 bdc_tile,period_ns,0.8928
-bdc_tile,power_mw,6.33206
-bdc_tile,setup_slack_ns,0.032624
+bdc_tile,power_mw,6.37274
+bdc_tile,setup_slack_ns,0.032182
 bdc_tile,synth_cells,15064
 bdc_tile,timed_endpoints,14426
-bdc_tile,wire_length_um,60110.9
+bdc_tile,wire_length_um,59414.7
 bdc_tile_eco,bench_cycles,3215
 bdc_tile_eco,bench_measure_end_ns,4423.4
 bdc_tile_eco,bench_measure_start_ns,1556.5
@@ -35,18 +35,18 @@ bdc_top,bench_cycles,3215
 bdc_top,bench_measure_end_ns,4423.4
 bdc_top,bench_measure_start_ns,1556.5
 bdc_top,bench_survivors_per_cycle,0.893
-bdc_top,cell_area_um2,6714.02
-bdc_top,core_area_um2,42446.5
-bdc_top,die_area_um2,72811.4
+bdc_top,cell_area_um2,6742
+bdc_top,core_area_um2,31202.8
+bdc_top,die_area_um2,61181.8
 bdc_top,excepted_endpoints,0
 bdc_top,exceptions,2
-bdc_top,hold_slack_ns,0.006871
+bdc_top,hold_slack_ns,0.011638
 bdc_top,period_ns,0.8928
-bdc_top,power_mw,226.673
-bdc_top,setup_slack_ns,0.037389
-bdc_top,synth_cells,29042
+bdc_top,power_mw,226.479
+bdc_top,setup_slack_ns,0.019268
+bdc_top,synth_cells,29456
 bdc_top,timed_endpoints,49426
-bdc_top,wire_length_um,818284
+bdc_top,wire_length_um,713319
 bdc_top_eco,bench_cycles,3215
 bdc_top_eco,bench_measure_end_ns,4423.4
 bdc_top_eco,bench_measure_start_ns,1556.5

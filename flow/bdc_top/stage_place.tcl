@@ -25,8 +25,15 @@ foreach chain $chains {
 close $record
 place_chain_pins $top_chains
 
-# port buffers, then slew and load repair, which also builds the scan_en tree
+# port buffers, then slew and load repair, which also builds the scan_en tree. The nets between
+# the pins and their buffers are kept as they are: the clock tree's setup repair once took
+# gin_valid's buffer out and joined its logic to the pin.
 buffer_ports
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] ne "clk"} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 estimate_parasitics -placement
 repair_design
 
