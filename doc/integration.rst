@@ -14,13 +14,15 @@ Deliverables
 both levels (``HANDOFF_TOP``, default ``build/bdc_top/eco``, and ``HANDOFF_TILE``, default
 ``build/bdc_tile/eco``). It fails on a missing or empty input and never rebuilds one.
 ``manifest.sha256`` lists every file with its SHA-256 checksum, and ``sha256sum -c manifest.sha256``
-in that folder checks them.
+in that folder checks them. The hand-off described here is that of commit 03f6d27, made from the
+recovery databases of ``signoff_3`` at the goal outline.
 
 ================================================  ========================================================
 File                                              Content
 ================================================  ========================================================
-``bdc_top.gds``                                   layout, with the tiles' own layout merged in: the file
-                                                  that the sign-off of the top's leakage recovery read
+``bdc_top.gds``                                   layout, with the tiles' own layout merged in: the
+                                                  recovery database's own stream, the file that the
+                                                  sign-off of the top's leakage recovery reads
 ``bdc_top.lef``                                   abstract with the outline, the pins and the used layers
 ``bdc_top_ss.lib``, ``_tt.lib``, ``_ff.lib``      timing model per corner, with the clock insertion on clk
 ``bdc_top.v``, ``bdc_tile.v``                     routed netlists of the top and of the tile
@@ -28,6 +30,9 @@ File                                              Content
 ``bdc_tile_ss.spef``, ``_tt.spef``, ``_ff.spef``  parasitics of the tile, one file per corner
 ``bdc_top.func.sdc``, ``bdc_top.shift.sdc``       constraints of the functional and the scan shift mode
 ================================================  ========================================================
+
+``signoff_3`` holds no sign-off of the top's recovery, so the delivered GDS has had no DRC or LVS
+run of its own, while the closed top's layout passed both.
 
 Each timing model is written in a session that loads its corner alone, the tile's own model of that
 corner included, because with several corners loaded the fast model takes the slow clock-to-output
@@ -39,65 +44,76 @@ ASAP7 has one set of extraction rules, so the three SPEF files of a level hold t
 Outline and pins
 ----------------
 
-The outline is 330.48 by 220.32 um (``release_1_0``). Signal pins lie on the block's edges, and the
+The outline is 302.94 by 201.96 um, or 61,182 um2, within the die-area goal of 61,600 um2
+(``signoff_3``). Each tile is 73.008 by 44.010 um. Signal pins lie on the block's edges, and the
 abstract gives each pin's shape.
 
-===============================================  =====  ======  =========================  ===============
+===============================================  =====  ======  =========================  =============
 Ports                                            Edge   Layer   Place along the edge (um)  Run
-===============================================  =====  ======  =========================  ===============
-``clk``                                          north  M7      x = 165.26, the middle     ``release_1_0``
-``gin_valid``, ``gin_data``, ``gin_ready``       west   M4      y = 123.47 to 129.90       ``release_1_0``
-``gout_valid``, ``gout_data``, ``gout_ready``    west   M4      y = 107.24 to 119.63       ``release_1_0``
-``rst_n``                                        west   M6      y = 110.22                 ``release_1_0``
-``mask_valid``, ``mask_data``, ``mask_ready``    north  M5, M7  x = 2.32 to 38.42          ``release_1_0``
-``scan_en``                                      south  M5      x = 165.23, the middle     ``release_1_0``
-``scan_in``, ``scan_out`` 0 to 14 and 24 to 103  south  M5, M7  x = 2.65 to 326.70         ``release_1_0``
-``scan_in``, ``scan_out`` 15 to 23               east   M4      y = 118.57 to 134.08       ``release_1_0``
-===============================================  =====  ======  =========================  ===============
+===============================================  =====  ======  =========================  =============
+``clk``                                          north  M7      x = 151.44, the middle     ``signoff_3``
+``gin_valid``, ``gin_data``, ``gin_ready``       west   M6      y = 105.49 to 114.06       ``signoff_3``
+``gout_valid``, ``gout_data``, ``gout_ready``    west   M4      y = 97.36 to 109.74        ``signoff_3``
+``rst_n``                                        west   M4      y = 109.84                 ``signoff_3``
+``scan_en``                                      west   M4      y = 95.82                  ``signoff_3``
+``mask_valid``, ``mask_data``, ``mask_ready``    north  M5, M7  x = 54.35 to 93.84         ``signoff_3``
+``scan_in``, ``scan_out`` 0 to 19                south  M5      x = 30.54 to 181.74        ``signoff_3``
+``scan_in``, ``scan_out`` 20 to 23               east   M4      y = 101.20 to 114.35       ``signoff_3``
+``scan_in``, ``scan_out`` 24 to 103              south  M5, M7  x = 3.22 to 299.28         ``signoff_3``
+===============================================  =====  ======  =========================  =============
 
-The router and the forward core reach the block at its west and north edges. The pins of the top's
-own chains are placed next to the flops at the chain ends, so their places follow each rebuild.
+The router and the forward core reach the block at its west and north edges. The router pins,
+``rst_n`` and ``scan_en`` lie on the west edge within the band between the north tiles and the
+lower memory row, and the mask pins on the north edge above the front end's room, near the west
+end. Each tile column's scan pins are on the south edge below that column. The pins of the top's
+own chains are on the south or the east edge, whichever lies nearer to the flops at the chain's
+ends, so their places follow each rebuild.
 
 Routing layers
 --------------
 
-The top routes on M1 to M7 and each tile on M1 to M6. M8 and M9 carry the power grid over the
-whole block. The abstract obstructs M1 to M9 over the whole outline, so no layer is left free above
-the block, and chip wiring must go round it.
+The top routes on M1 to M7 and each tile on M1 to M5, with the tile's supply pins on its M5 straps.
+Over the tiles the top's east to west wires run on M6 and its north to south wires on M7. M8 and M9
+carry the power grid over the whole block. The abstract obstructs M1 to M9 over the whole outline,
+so no layer is left free above the block, and chip wiring must go round it.
 
 Supply
 ------
 
 VDD and VSS are joined on M9 alone, by straps that run the full height of the block.
 
-===  =====  ======  ======  =====  ======================  ==============  ===============
+===  =====  ======  ======  =====  ======================  ==============  =============
 Net  Layer  Straps  Width   Pitch  Straps at x (um)        y (um)          Run
-===  =====  ======  ======  =====  ======================  ==============  ===============
-VDD  M9     16      1.6 um  20 um  8.76 + 20 k, to 308.76  2.15 to 218.17  ``release_1_0``
-VSS  M9     17      1.6 um  20 um  6.16 + 20 k, to 326.16  2.15 to 218.17  ``release_1_0``
-===  =====  ======  ======  =====  ======================  ==============  ===============
+===  =====  ======  ======  =====  ======================  ==============  =============
+VDD  M9     15      1.6 um  20 um  8.76 + 20 k, to 288.76  2.15 to 199.81  ``signoff_3``
+VSS  M9     15      1.6 um  20 um  6.16 + 20 k, to 286.16  2.15 to 199.81  ``signoff_3``
+===  =====  ======  ======  =====  ======================  ==============  =============
 
-Below them, the two nets alternate on M8. Each has 41 straps, 1.6 um wide, from x = 3.56 to
-326.66 um at a 5.2 um pitch, VDD at y = 8.76 + 5.2 k um and VSS at y = 6.16 + 5.2 k um
-(``release_1_0``).
+Below them, the two nets alternate on M8 in straps 1.6 um wide at a 5.2 um pitch. VDD has 37
+straps at y = 8.76 + 5.2 k um, from x = 3.56 to 294.41 um, and VSS has 38 at y = 6.16 + 5.2 k um,
+from x = 2.89 to 293.74 um (``signoff_3``).
 
 The block's drop was measured with ideal supplies at points on every M9 strap, 40 um apart
-(y = 10.16 + 40 k um), so the chip's grid must meet each strap at least that often. The static drop
+(y = 20.98 + 40 k um), so the chip's grid must meet each strap at least that often. The static drop
 limit of 3% per rail is shared as 2% in the top's grid, measured from those points, and 1% in each
 tile's grid, measured from the tile's own pins. The drop in the chip's grid ahead of the M9 straps is
 not part of the block's share.
 
-===========================  =====  ===============  ===============
+===========================  =====  ===============  =============
 Figure                       Limit  Measured         Run
-===========================  =====  ===============  ===============
-tile, worse rail             1%     0.28% (1.93 mV)  ``release_1_0``
-top, VDD                     2%     1.36% (9.54 mV)  ``release_1_0``
-top, VSS                     2%     1.66% (11.6 mV)  ``release_1_0``
-power in the workload at TT  n/a    225.4 mW         ``release_1_0``
-===========================  =====  ===============  ===============
+===========================  =====  ===============  =============
+tile, worse rail             1%     0.22% (1.52 mV)  ``signoff_3``
+top, VDD                     2%     1.59% (11.1 mV)  ``signoff_3``
+top, VSS                     2%     1.50% (10.5 mV)  ``signoff_3``
+power in the workload at TT  n/a    226.4 mW         ``signoff_3``
+===========================  =====  ===============  =============
 
-Both rails of the top peak at the mask memories at the west end of the macro rows, VDD at
-``u_mask.u_bank_0`` and VSS at ``u_mask.u_bank_3``.
+Both rails of the top peak at the weight memories at the east end of the macro rows, VDD at
+``u_weights.g_bank[17]`` in the lower row and VSS at ``u_weights.g_bank[8]`` in the upper row. The
+tile's figure holds for its recovery as well. The top's drop and power come from the sign-off of the
+closed top database, whose grid, wires and placement the recovery keeps, with each tile counted at
+the 6.373 mW of its own closed run. They were not measured on the top's recovery database for this
+outline.
 
 Clock
 -----
@@ -108,23 +124,25 @@ clocked at that arrival. The timing models carry the insertion from the ``clk`` 
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so a chip tree can balance the block's
 registers against its own.
 
-===============================================  ==============  ==============  ==============  ===============
+===============================================  ==============  ==============  ==============  =============
 Figure (ps)                                      SS              TT              FF              Run
-===============================================  ==============  ==============  ==============  ===============
-``min_clock_tree_path`` at clk slew 0 to 301 ps  323.8 to 397.0  250.3 to 307.8  207.6 to 255.2  ``release_1_0``
-``max_clock_tree_path`` at clk slew 0 to 301 ps  412.8 to 484.8  308.3 to 369.2  249.6 to 300.8  ``release_1_0``
-mean arrival at the top's registers              370.8           278.1           225.1           ``release_1_0``
-same, behind a ``BUFx4_ASAP7_75t_R`` driver      408.6           300.8           240.2           ``release_1_0``
-flat insertion, earliest to latest register      340.8 to 470.7  n/a             209.0 to 275.2  ``release_1_0``
-flat skew across the block                       79.8            n/a             35.6            ``release_1_0``
-minimum period in the model                      887.8           726.7           639.1           ``release_1_0``
-===============================================  ==============  ==============  ==============  ===============
+===============================================  ==============  ==============  ==============  =============
+``min_clock_tree_path`` over the clk slew range  285.6 to 356.7  220.0 to 277.4  183.1 to 229.9  ``signoff_3``
+``max_clock_tree_path`` over the clk slew range  377.1 to 460.1  284.4 to 344.9  233.7 to 283.6  ``signoff_3``
+mean arrival at the top's registers              338.7           255.7           208.5           ``signoff_3``
+same, behind a ``BUFx4_ASAP7_75t_R`` driver      377.2           278.6           223.8           ``signoff_3``
+flat insertion, earliest to latest register      306.2 to 435.0  n/a             186.1 to 259.0  ``signoff_3``
+flat skew across the block                       81.8            n/a             45.2            ``signoff_3``
+minimum period in the model                      888.0           692.4           584.5           ``signoff_3``
+===============================================  ==============  ==============  ==============  =============
 
-The limits are 640 ps of insertion and 120 ps of skew across the block. The flat figures come from
-the clock report on the recovered netlists of both levels at SS and FF, with ``clk`` driven by
-``BUFx4_ASAP7_75t_R``, whereas the models and the first arrival row take ``clk`` from an ideal
-source. The ``clk`` pin presents 13.0 fF at SS, 13.1 fF at TT and 13.2 fF at FF in the models
-(``release_1_0``). In shift mode the clock runs at 5 ns.
+The limits are 640 ps of insertion and 120 ps of skew across the block. The clk slew range of the
+arcs runs from 0 ps to the pin's maximum transition, 298.6 ps at SS, 298.3 ps at TT and 297.9 ps at
+FF. The flat figures come from the clock report on the recovered netlists of both levels at SS and
+FF, with ``clk`` driven by ``BUFx4_ASAP7_75t_R``, whereas the models and the first arrival row take
+``clk`` from an ideal source. The arrival behind the driver is the sign-off's figure for the closed
+top, whose clock tree the recovery keeps. The ``clk`` pin presents 14.0 fF at SS, 14.1 fF at TT and
+14.2 fF at FF in the models (``signoff_3``). In shift mode the clock runs at 5 ns.
 
 Port budgets
 ------------
@@ -157,7 +175,9 @@ routed block at SS and FF together, so that they read without the helper: ``make
 each copy in one session and reads it alone in a second, which fails unless it gives the same
 setup and hold slack at SS and FF as the project's constraints. A flow that reads the timing models
 alone can count each budget from the clock edge instead and add the mean arrival of the corner
-(table above).
+(table above). In ``signoff_3`` both copies count from the clock pin of
+``u_compact.g_queue[1].u_queue.g_entry[15].data[15]$_DFF_P_``, and in functional mode they read the
+project's slacks, +5.05 ps of setup and +20.20 ps of hold at SS and +225.51 ps and +9.25 ps at FF.
 
 Reset
 -----
@@ -175,8 +195,9 @@ Scan
 The block has 104 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 23 are the
 top's own, and tile *t* uses chains 24 + 10 *t* to 33 + 10 *t*. The chains shift on the rising edge
 of ``clk`` while ``scan_en`` is 1, which also enables every clock gate. No chain holds more than 450
-flops, and the longest holds 355, so 355 shift cycles load every chain (``release_1_0``). With
-``scan_en`` at 0 the scan inputs are ignored and the flops capture their functional data.
+flops. The top's 8,497 flops form 24 chains of at most 355 flops, and each tile's 2,818 form 10 of
+at most 282, so 355 shift cycles load every chain (``signoff_3``). With ``scan_en`` at 0 the scan
+inputs are ignored and the flops capture their functional data.
 
 Estimates
 ---------
@@ -184,25 +205,26 @@ Estimates
 The kit's ``fakeram_256x64`` has a typical view only and no layout, so every figure that includes
 the memories is an estimate, and the chip must supply their layout.
 
-================================  ===============================================  ==========================
+================================  ===============================================  =============
 Figure                            Basis                                            Run
-================================  ===============================================  ==========================
-memory timing in every run        typical view with 10% early and late derate      ``release_1_0``
-power, 225.4 mW                   typical view (70.1 mW), with 4 mW added to each  ``release_1_0``
+================================  ===============================================  =============
+memory timing in every run        typical view with 10% early and late derate      ``signoff_3``
+power, 226.4 mW                   typical view (70.2 mW), with 4 mW added to each  ``signoff_3``
                                   of the 22 memories
-memory leakage, 2,835.8 uW at TT  typical view                                     ``release_1_0``
-memories in ``bdc_top.gds``       empty cells under their own name                 ``release_1_0``
-================================  ===============================================  ==========================
+memory leakage, 2,835.8 uW at TT  typical view                                     ``signoff_3``
+memories in ``bdc_top.gds``       empty cells under their own name                 ``signoff_3``
+================================  ===============================================  =============
 
 Runs
 ----
 
 Each figure above names the run that made it.
 
-===============  ========  ==================================================================
-Run              Commit    What it is
-===============  ========  ==================================================================
-``release_1_0``  608853c   ``make signoff`` from a clean clone: both levels to GDS, their
-                           leakage recovery, the four sign-off runs, the project's checks
-                           and ``make handoff``; the recovery's timing check again at f77a161
-===============  ========  ==================================================================
+=============  ========  ==================================================================
+Run            Commit    What it is
+=============  ========  ==================================================================
+``signoff_3``  03f6d27   both levels laid out at the goal outline and their leakage
+                         recovery, the project's clock, flat timing and threshold checks,
+                         the sign-off runs of the tile, of its recovery and of the closed
+                         top, and ``make handoff`` from the recovery databases
+=============  ========  ==================================================================
