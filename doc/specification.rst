@@ -271,7 +271,11 @@ straps over the SRAMs' M4 supply pins, M6 straps over each tile at 10.752 um (ev
 own, since M6 carries its east to west wires there) joined to the tiles' M5, M7 straps over the whole
 die, and the M8 and M9 straps of the core's grid, which feeds the block at points on every M9 strap every 40 um. The static
 drop limit of 3% per rail is shared as 1% in the tile and 2% in the top, because the drops of the two
-levels add. Each macro counts 4 mW.
+levels add. Each macro counts 4 mW. The tile's check feeds it over the whole length of its M5 pins,
+and the top's sees the tile only at those pins, so the current along a tile's M5 strap between two of
+the top's M6 straps is in neither. Reasoned from the tile's 6.4 mW over its 13 straps a net and the
+M5 sheet resistance, that drop is about 0.9 mV (0.13%) a rail, which the top's share must leave
+room for.
 
 Vt mix and leakage
 ------------------

@@ -39,6 +39,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `release_1_0`_                sign-off      +37.4      0.0         +6.9 FF    n/a         0      tile PASS, top open (goal)
 `traffic_1`_                  global route  n/a        n/a         n/a        n/a         n/a    nets over north-south cuts
 `floorplan_goal_2`_           route         +1.5       0.0         +12.2 FF   25          0      61,182 die, candidate g4
+`signoff_3`_                  sign-off      +38.4      0.0         +7.1 FF    n/a         0      all four PASS
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -69,3 +70,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _release_1_0: release_1_0.rst
 .. _traffic_1: traffic_1.rst
 .. _floorplan_goal_2: floorplan_goal_2.rst
+.. _signoff_3: signoff_3.rst

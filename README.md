@@ -8,11 +8,35 @@ returns the slot's sums to the router as BF16. The block is hardened in ASAP7 fo
 corner, as eight identical tiles (`bdc_tile`, nine lanes each) under a top (`bdc_top`) with 22 SRAM
 macros.
 
-![The routed top: two macro rows at the north edge, the logic band below them, and the two rows of tiles](doc/img/bdc_top_routed.png)
+![The routed top at the goal outline: the two memory rows at the north edge with the front end's room at their west end, the band below them, and the two rows of tiles](doc/img/bdc_top_goal_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the port and register behaviour
 [doc/interface.rst](doc/interface.rst), and the review of the plan [doc/design_review.rst](doc/design_review.rst).
 Runs that decided something are recorded in [runs/](runs/runs.rst).
+
+## At the goal outline (after release 1.0)
+
+Since release 1.0 the top meets its die-area goal: 302.9 x 202.0 um (61,182 um2 against 61,600 um2),
+down from 330.5 x 220.3 um (72,811 um2). The tiles stop at M5, so the top's east-west wires cross them
+on M6, and at 78% a tile is 73.0 x 44.0 um. The weight banks stand together at the east end of both
+memory rows, and the front end takes a room between the mask banks at their west end, beside the
+router pins. The picture above is this top, routed. The traffic over its north-south cuts, the
+floorplans tried and the review of the new floorplan are in [runs/traffic_1.rst](runs/traffic_1.rst),
+[runs/floorplan_goal_2.rst](runs/floorplan_goal_2.rst) and the design review (rows R15 to R23).
+
+Sign-off of commit 03f6d27, run `signoff_3` ([runs/signoff_3.rst](runs/signoff_3.rst)):
+
+| Configuration | Verdict | Setup at SS | Hold at FF | Drop |
+|---|---|---|---|---|
+| `bdc_tile` | SIGNOFF PASS | +32.2 ps | +7.5 ps | 0.22% |
+| `bdc_tile_eco` | SIGNOFF PASS | +9.8 ps | +7.8 ps | 0.22% |
+| `bdc_top` | SIGNOFF PASS | +38.4 ps | +7.1 ps | 1.59% |
+| `bdc_top_eco` | SIGNOFF PASS | +13.8 ps | +7.1 ps | 1.59% |
+
+**The top is signed off on this commit, but release 1.1 is not made yet**: `make signoff` from a clean
+checkout and `signoff run --release` on the four configurations have not been run at this outline.
+The hand-off in `build/handoff` (`make handoff`) and the integration notes are those of 03f6d27; the
+threshold and leakage notes still give release 1.0's figures, and `signoff_3` gives the new ones.
 
 ## Release 1.0
 
@@ -25,8 +49,8 @@ and `bdc_top` and `bdc_top_eco` give SIGNOFF FAIL on that open goal alone, since
 at a release. What ran for the release and what did not is in [runs/release_1_0.rst](runs/release_1_0.rst).
 Commits after f77a161 change only documents, recorded figures and the pending list.
 
-Targets of the specification against the measured results of `release_1_0`. The picture above is
-its routed top.
+Targets of the specification against the measured results of `release_1_0`. Its routed top is
+[doc/img/bdc_top_routed.png](doc/img/bdc_top_routed.png).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -56,21 +80,27 @@ Closed: the specification and its review, the reference model, the RTL of every 
 with all 22 macros (frozen at faf8d76), the testbench (eleven runs, 100% line and branch coverage
 at both levels with no exclusion, mutants caught above the bars), full scan with the project's
 shift simulation of every chain, clock trees at both levels with the project's flat clock report,
-routing and GDS at both levels at 892.8 ps, the static drop on both rails, flat timing at the
-output ports, the top's hold at FF above signoff_1's margin (+6.9 ps), the leakage recovery of
-both levels with its own sign-off configurations, the tile's recovered views and the block's
-timing models with their clock insertion, the hand-off (`make handoff`, with
-[doc/integration.rst](doc/integration.rst) for the integration team), and release 1.0 from one
-clean rebuild. The threshold and leakage figures are in [doc/vt_leakage.rst](doc/vt_leakage.rst).
+routing and GDS at both levels at 892.8 ps, the static drop on both rails, flat timing, the leakage
+recovery of both levels with its own sign-off configurations, the tile's recovered views and the
+block's timing models with their clock insertion, the hand-off (`make handoff`, with
+[doc/integration.rst](doc/integration.rst) for the integration team), release 1.0 from one clean
+rebuild, and the top at its goal outline with SIGNOFF PASS for all four configurations
+(`signoff_3`). Every make rule of the layout, the tile's views and the recovery now reruns
+on a change of its inputs' content, not of their dates.
 
-Open, each in `signoff/pending` with its figure and cause:
-- The top's die area, 72,811 um2 against the goal of 61,600 um2 (`bdc_top` and `bdc_top_eco`).
-  Seven floorplans at the goal outline missed (`floorplan_goal_1`), and the floorplan of
-  signoff_1 stands.
-- A gap in the bench: mutant 0 of the top's draw, which loses a mask word applied to a line of
-  the mask unit that already holds its sample, survives; most likely no test applies two such
-  words in one cycle (`bdc_top.bench_mask_line`). The other nine survivors of both levels read as equivalent or as
-  power only (`release_1_0`).
+Open:
+- Release 1.1: the clean rebuild (`make signoff`), `signoff run --release` on all four
+  configurations, its record and runs/signoff.csv from that run, and the threshold and leakage notes
+  brought to the new outline.
+- A gap in the bench (`bdc_top.bench_mask_line` in `signoff/pending`): mutant 0 of the top's draw,
+  which loses a mask word applied to a line of the mask unit that already holds its sample,
+  survives; most likely no test applies two such words in one cycle. The testbench is locked for
+  the area work, so its test comes after release 1.1. The other nine survivors of both levels read
+  as equivalent or as power only (`release_1_0`).
+- The tiles' port budgets (`bdc_top.tile_budgets` in `signoff/pending`): with the weight banks at
+  the east end, the feed weights of tiles 1, 4, 5 and 6 reach the tiles up to 80.6 ps after their
+  budget, and the egress needs `drain_valid` up to 202 ps before the tiles may deliver it
+  (`make tile-budgets`). Flat timing closes these paths, and release 1.0 broke the same budgets.
 
 ## Building and testing
 
@@ -99,12 +129,13 @@ check and of the hand-off's constraints need the recovery databases and run in `
 | `make vt-leakage`, `make check-views` | threshold mix and TT leakage of each level, the tile views' clock insertion |
 | `make LEVEL=<level> eco`, `make eco-views` | the leakage recovery on a closed level's routed database, its layout and the tile's views from it |
 | `make LEVEL=<level> eco-timing`, `eco-vt-leakage` | both modes at every corner, and the threshold mix and TT leakage, before and after the recovery |
+| `make tile-budgets` | the top's arrival at each tile pin against the tile's port budgets, a report |
 | `make handoff` | the block's GDS, abstract, timing models, netlists, SPEF and constraints with a checksum manifest, from the recovery databases |
 | `make signoff` | both levels from the RTL to GDS and through the leakage recovery, the four sign-off runs (recorded in `runs/signoff.csv`), the project's checks of the closed levels and the timing, threshold, flat timing, clock and view checks of the recovered ones, the hand-off, and the bad inputs of the recovery's timing check and of the hand-off's constraints, with one summary line a step |
 
-`build/` may be a link to a cache folder. A layout stage of the closed levels reruns when the content
-of its inputs changes; the recovery's stages follow their inputs' dates, and the hand-off takes the
-recovery databases as they are.
+`build/` may be a link to a cache folder. A layout stage, a view of the tile and a stage of the
+recovery rerun when the content of their inputs or the thread count changes, not their dates, and
+the hand-off takes the recovery databases as they are.
 
 ## Tools
 
