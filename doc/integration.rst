@@ -31,8 +31,7 @@ File                                              Content
 ``bdc_top.func.sdc``, ``bdc_top.shift.sdc``       constraints of the functional and the scan shift mode
 ================================================  ========================================================
 
-``signoff_3`` holds no sign-off of the top's recovery, so the delivered GDS has had no DRC or LVS
-run of its own, while the closed top's layout passed both.
+The sign-off of the top's recovery in ``signoff_3`` read this GDS and passed DRC and LVS on it.
 
 Each timing model is written in a session that loads its corner alone, the tile's own model of that
 corner included, because with several corners loaded the fast model takes the slow clock-to-output
@@ -105,15 +104,14 @@ Figure                       Limit  Measured         Run
 tile, worse rail             1%     0.22% (1.52 mV)  ``signoff_3``
 top, VDD                     2%     1.59% (11.1 mV)  ``signoff_3``
 top, VSS                     2%     1.50% (10.5 mV)  ``signoff_3``
-power in the workload at TT  n/a    226.4 mW         ``signoff_3``
+power in the workload at TT  n/a    225.3 mW         ``signoff_3``
 ===========================  =====  ===============  =============
 
 Both rails of the top peak at the weight memories at the east end of the macro rows, VDD at
 ``u_weights.g_bank[17]`` in the lower row and VSS at ``u_weights.g_bank[8]`` in the upper row. The
-tile's figure holds for its recovery as well. The top's drop and power come from the sign-off of the
-closed top database, whose grid, wires and placement the recovery keeps, with each tile counted at
-the 6.373 mW of its own closed run. They were not measured on the top's recovery database for this
-outline.
+tile's figure holds for its recovery as well. The top's figures come from the sign-off of its
+recovery, with each tile counted at the 6.24 mW of its own recovered run; the closed top read the
+same drop and 226.4 mW.
 
 Clock
 -----
@@ -209,8 +207,8 @@ the memories is an estimate, and the chip must supply their layout.
 Figure                            Basis                                            Run
 ================================  ===============================================  =============
 memory timing in every run        typical view with 10% early and late derate      ``signoff_3``
-power, 226.4 mW                   typical view (70.2 mW), with 4 mW added to each  ``signoff_3``
-                                  of the 22 memories
+power, 225.3 mW                   typical view, with 4 mW added to each of the     ``signoff_3``
+                                  22 memories (208.1 mW in the memories)
 memory leakage, 2,835.8 uW at TT  typical view                                     ``signoff_3``
 memories in ``bdc_top.gds``       empty cells under their own name                 ``signoff_3``
 ================================  ===============================================  =============
@@ -225,6 +223,6 @@ Run            Commit    What it is
 =============  ========  ==================================================================
 ``signoff_3``  03f6d27   both levels laid out at the goal outline and their leakage
                          recovery, the project's clock, flat timing and threshold checks,
-                         the sign-off runs of the tile, of its recovery and of the closed
-                         top, and ``make handoff`` from the recovery databases
+                         the sign-off runs of both levels and of their recovery, and
+                         ``make handoff`` from the recovery databases
 =============  ========  ==================================================================
