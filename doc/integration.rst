@@ -14,8 +14,8 @@ Deliverables
 both levels (``HANDOFF_TOP``, default ``build/bdc_top/eco``, and ``HANDOFF_TILE``, default
 ``build/bdc_tile/eco``). It fails on a missing or empty input and never rebuilds one.
 ``manifest.sha256`` lists every file with its SHA-256 checksum, and ``sha256sum -c manifest.sha256``
-in that folder checks them. The hand-off described here is that of commit 03f6d27, made from the
-recovery databases of ``signoff_3`` at the goal outline.
+in that folder checks them. The hand-off described here is that of release 1.1 (commit 92a67cf),
+made by ``make signoff`` from a clean clone in run ``release_1_1`` at the goal outline.
 
 ================================================  ========================================================
 File                                              Content
@@ -31,7 +31,7 @@ File                                              Content
 ``bdc_top.func.sdc``, ``bdc_top.shift.sdc``       constraints of the functional and the scan shift mode
 ================================================  ========================================================
 
-The sign-off of the top's recovery in ``signoff_3`` read this GDS and passed DRC and LVS on it.
+The sign-off of the top's recovery in ``release_1_1`` read this GDS and passed DRC and LVS on it.
 
 Each timing model is written in a session that loads its corner alone, the tile's own model of that
 corner included, because with several corners loaded the fast model takes the slow clock-to-output
@@ -44,21 +44,21 @@ Outline and pins
 ----------------
 
 The outline is 302.94 by 201.96 um, or 61,182 um2, within the die-area goal of 61,600 um2
-(``signoff_3``). Each tile is 73.008 by 44.010 um. Signal pins lie on the block's edges, and the
+(``release_1_1``). Each tile is 73.008 by 44.010 um. Signal pins lie on the block's edges, and the
 abstract gives each pin's shape.
 
 ===============================================  =====  ======  =========================  =============
 Ports                                            Edge   Layer   Place along the edge (um)  Run
 ===============================================  =====  ======  =========================  =============
-``clk``                                          north  M7      x = 151.44, the middle     ``signoff_3``
-``gin_valid``, ``gin_data``, ``gin_ready``       west   M6      y = 105.49 to 114.06       ``signoff_3``
-``gout_valid``, ``gout_data``, ``gout_ready``    west   M4      y = 97.36 to 109.74        ``signoff_3``
-``rst_n``                                        west   M4      y = 109.84                 ``signoff_3``
-``scan_en``                                      west   M4      y = 95.82                  ``signoff_3``
-``mask_valid``, ``mask_data``, ``mask_ready``    north  M5, M7  x = 54.35 to 93.84         ``signoff_3``
-``scan_in``, ``scan_out`` 0 to 19                south  M5      x = 30.54 to 181.74        ``signoff_3``
-``scan_in``, ``scan_out`` 20 to 23               east   M4      y = 101.20 to 114.35       ``signoff_3``
-``scan_in``, ``scan_out`` 24 to 103              south  M5, M7  x = 3.22 to 299.28         ``signoff_3``
+``clk``                                          north  M7      x = 151.44, the middle     ``release_1_1``
+``gin_valid``, ``gin_data``, ``gin_ready``       west   M6      y = 105.49 to 114.06       ``release_1_1``
+``gout_valid``, ``gout_data``, ``gout_ready``    west   M4      y = 97.36 to 109.74        ``release_1_1``
+``rst_n``                                        west   M4      y = 109.84                 ``release_1_1``
+``scan_en``                                      west   M4      y = 95.82                  ``release_1_1``
+``mask_valid``, ``mask_data``, ``mask_ready``    north  M5, M7  x = 54.35 to 93.84         ``release_1_1``
+``scan_in``, ``scan_out`` 0 to 19                south  M5      x = 30.54 to 181.74        ``release_1_1``
+``scan_in``, ``scan_out`` 20 to 23               east   M4      y = 101.20 to 114.35       ``release_1_1``
+``scan_in``, ``scan_out`` 24 to 103              south  M5, M7  x = 3.22 to 299.28         ``release_1_1``
 ===============================================  =====  ======  =========================  =============
 
 The router and the forward core reach the block at its west and north edges. The router pins,
@@ -84,13 +84,13 @@ VDD and VSS are joined on M9 alone, by straps that run the full height of the bl
 ===  =====  ======  ======  =====  ======================  ==============  =============
 Net  Layer  Straps  Width   Pitch  Straps at x (um)        y (um)          Run
 ===  =====  ======  ======  =====  ======================  ==============  =============
-VDD  M9     15      1.6 um  20 um  8.76 + 20 k, to 288.76  2.15 to 199.81  ``signoff_3``
-VSS  M9     15      1.6 um  20 um  6.16 + 20 k, to 286.16  2.15 to 199.81  ``signoff_3``
+VDD  M9     15      1.6 um  20 um  8.76 + 20 k, to 288.76  2.15 to 199.81  ``release_1_1``
+VSS  M9     15      1.6 um  20 um  6.16 + 20 k, to 286.16  2.15 to 199.81  ``release_1_1``
 ===  =====  ======  ======  =====  ======================  ==============  =============
 
 Below them, the two nets alternate on M8 in straps 1.6 um wide at a 5.2 um pitch. VDD has 37
 straps at y = 8.76 + 5.2 k um, from x = 3.56 to 294.41 um, and VSS has 38 at y = 6.16 + 5.2 k um,
-from x = 2.89 to 293.74 um (``signoff_3``).
+from x = 2.89 to 293.74 um (``release_1_1``).
 
 The block's drop was measured with ideal supplies at points on every M9 strap, 40 um apart
 (y = 20.98 + 40 k um), so the chip's grid must meet each strap at least that often. The static drop
@@ -101,10 +101,10 @@ not part of the block's share.
 ===========================  =====  ===============  =============
 Figure                       Limit  Measured         Run
 ===========================  =====  ===============  =============
-tile, worse rail             1%     0.22% (1.52 mV)  ``signoff_3``
-top, VDD                     2%     1.59% (11.1 mV)  ``signoff_3``
-top, VSS                     2%     1.50% (10.5 mV)  ``signoff_3``
-power in the workload at TT  n/a    225.3 mW         ``signoff_3``
+tile, worse rail             1%     0.22% (1.52 mV)  ``release_1_1``
+top, VDD                     2%     1.59% (11.1 mV)  ``release_1_1``
+top, VSS                     2%     1.50% (10.5 mV)  ``release_1_1``
+power in the workload at TT  n/a    225.3 mW         ``release_1_1``
 ===========================  =====  ===============  =============
 
 Both rails of the top peak at the weight memories at the east end of the macro rows, VDD at
@@ -125,13 +125,13 @@ registers against its own.
 ===============================================  ==============  ==============  ==============  =============
 Figure (ps)                                      SS              TT              FF              Run
 ===============================================  ==============  ==============  ==============  =============
-``min_clock_tree_path`` over the clk slew range  285.6 to 356.7  220.0 to 277.4  183.1 to 229.9  ``signoff_3``
-``max_clock_tree_path`` over the clk slew range  377.1 to 460.1  284.4 to 344.9  233.7 to 283.6  ``signoff_3``
-mean arrival at the top's registers              338.7           255.7           208.5           ``signoff_3``
-same, behind a ``BUFx4_ASAP7_75t_R`` driver      377.2           278.6           223.8           ``signoff_3``
-flat insertion, earliest to latest register      306.2 to 435.0  n/a             186.1 to 259.0  ``signoff_3``
-flat skew across the block                       81.8            n/a             45.2            ``signoff_3``
-minimum period in the model                      888.0           692.4           584.5           ``signoff_3``
+``min_clock_tree_path`` over the clk slew range  285.6 to 356.7  220.0 to 277.4  183.1 to 229.9  ``release_1_1``
+``max_clock_tree_path`` over the clk slew range  377.1 to 460.1  284.4 to 344.9  233.7 to 283.6  ``release_1_1``
+mean arrival at the top's registers              338.7           255.7           208.5           ``release_1_1``
+same, behind a ``BUFx4_ASAP7_75t_R`` driver      377.2           278.6           223.8           ``release_1_1``
+flat insertion, earliest to latest register      306.2 to 435.0  n/a             186.1 to 259.0  ``release_1_1``
+flat skew across the block                       81.8            n/a             45.2            ``release_1_1``
+minimum period in the model                      888.0           692.4           584.5           ``release_1_1``
 ===============================================  ==============  ==============  ==============  =============
 
 The limits are 640 ps of insertion and 120 ps of skew across the block. The clk slew range of the
@@ -140,7 +140,7 @@ FF. The flat figures come from the clock report on the recovered netlists of bot
 FF, with ``clk`` driven by ``BUFx4_ASAP7_75t_R``, whereas the models and the first arrival row take
 ``clk`` from an ideal source. The arrival behind the driver is the sign-off's figure for the closed
 top, whose clock tree the recovery keeps. The ``clk`` pin presents 14.0 fF at SS, 14.1 fF at TT and
-14.2 fF at FF in the models (``signoff_3``). In shift mode the clock runs at 5 ns.
+14.2 fF at FF in the models (``release_1_1``). In shift mode the clock runs at 5 ns.
 
 Port budgets
 ------------
@@ -173,7 +173,7 @@ routed block at SS and FF together, so that they read without the helper: ``make
 each copy in one session and reads it alone in a second, which fails unless it gives the same
 setup and hold slack at SS and FF as the project's constraints. A flow that reads the timing models
 alone can count each budget from the clock edge instead and add the mean arrival of the corner
-(table above). In ``signoff_3`` both copies count from the clock pin of
+(table above). In ``release_1_1`` both copies count from the clock pin of
 ``u_compact.g_queue[1].u_queue.g_entry[15].data[15]$_DFF_P_``, and in functional mode they read the
 project's slacks, +5.05 ps of setup and +20.20 ps of hold at SS and +225.51 ps and +9.25 ps at FF.
 
@@ -194,7 +194,7 @@ The block has 104 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``. Chai
 top's own, and tile *t* uses chains 24 + 10 *t* to 33 + 10 *t*. The chains shift on the rising edge
 of ``clk`` while ``scan_en`` is 1, which also enables every clock gate. No chain holds more than 450
 flops. The top's 8,497 flops form 24 chains of at most 355 flops, and each tile's 2,818 form 10 of
-at most 282, so 355 shift cycles load every chain (``signoff_3``). With ``scan_en`` at 0 the scan
+at most 282, so 355 shift cycles load every chain (``release_1_1``). With ``scan_en`` at 0 the scan
 inputs are ignored and the flops capture their functional data.
 
 Estimates
@@ -206,11 +206,11 @@ the memories is an estimate, and the chip must supply their layout.
 ================================  ===============================================  =============
 Figure                            Basis                                            Run
 ================================  ===============================================  =============
-memory timing in every run        typical view with 10% early and late derate      ``signoff_3``
-power, 225.3 mW                   typical view, with 4 mW added to each of the     ``signoff_3``
+memory timing in every run        typical view with 10% early and late derate      ``release_1_1``
+power, 225.3 mW                   typical view, with 4 mW added to each of the     ``release_1_1``
                                   22 memories (208.1 mW in the memories)
-memory leakage, 2,835.8 uW at TT  typical view                                     ``signoff_3``
-memories in ``bdc_top.gds``       empty cells under their own name                 ``signoff_3``
+memory leakage, 2,835.8 uW at TT  typical view                                     ``release_1_1``
+memories in ``bdc_top.gds``       empty cells under their own name                 ``release_1_1``
 ================================  ===============================================  =============
 
 Runs
@@ -218,11 +218,13 @@ Runs
 
 Each figure above names the run that made it.
 
-=============  ========  ==================================================================
-Run            Commit    What it is
-=============  ========  ==================================================================
-``signoff_3``  03f6d27   both levels laid out at the goal outline and their leakage
-                         recovery, the project's clock, flat timing and threshold checks,
-                         the sign-off runs of both levels and of their recovery, and
-                         ``make handoff`` from the recovery databases
-=============  ========  ==================================================================
+===============  ========  ==================================================================
+Run              Commit    What it is
+===============  ========  ==================================================================
+``release_1_1``  92a67cf   ``make signoff`` from a clean clone: both levels laid out at the
+                           goal outline and their leakage recovery, the project's clock,
+                           flat timing and threshold checks, the sign-off runs of both levels
+                           and of their recovery, and ``make handoff`` from the recovery
+                           databases; then ``signoff run --release`` on all four
+                           configurations
+===============  ========  ==================================================================

@@ -2,8 +2,8 @@ Threshold mix and leakage
 =========================
 
 Synthesis and the layout repairs reach for LVT and SLVT cells wherever a path is short of time, and
-they never give a faster cell back. On the closed levels the LVT and SLVT cells are a sixth to a
-half of the standard cells but carry over nine tenths of their leakage. A leakage recovery stage
+they never give a faster cell back. On the closed levels the LVT and SLVT cells are a tenth to two
+fifths of the standard cells but carry 85 to 95% of their leakage. A leakage recovery stage
 (the ECO) therefore follows each closed routed database, the tile first and then the top, and moves
 every cell that has the slack to the highest threshold that timing allows. The frozen RTL, the
 closed databases and their scripts are not changed, so the closed levels are still rebuilt by the
@@ -56,16 +56,16 @@ tile needs no margin beyond the 5 ps of every other pin.
 Figures
 -------
 
-These figures come from run ``release_1_0``: ``make signoff`` from a clean clone at commit 608853c,
-which built the closed levels and ran the ECO of each on them; the ECO's timing check ran again at
-f77a161 after its fix. The port-path figures above come from the earlier layouts of faf8d76, on
-which the margin was derived.
+These figures come from run ``release_1_1``: ``make signoff`` from a clean clone at commit 92a67cf,
+which built the closed levels at the goal outline (302.9 x 202.0 um) and ran the ECO of each on
+them. The port-path figures above come from the earlier layouts of faf8d76, on which the margin
+was derived. Release 1.0's figures are in its run record.
 
 Cells by threshold
 ~~~~~~~~~~~~~~~~~~
 
-Standard cells of each level's own routed netlist. Fillers, taps, decaps and tie cells (521 in
-the tile, 1,566 in the top) exist in RVT alone and are left out, and so are the 22 memories and
+Standard cells of each level's own routed netlist. Fillers, taps, decaps and tie cells (467 in
+the tile, 1,644 in the top) exist in RVT alone and are left out, and so are the 22 memories and
 8 tiles of the top.
 
 .. list-table::
@@ -79,35 +79,35 @@ the tile, 1,566 in the top) exist in RVT alone and are left out, and so are the 
      - SLVT
    * - ``bdc_tile``
      - closed
-     - 16,762
-     - 9,384 (56.0%)
-     - 5,547 (33.1%)
-     - 1,831 (10.9%)
+     - 16,834
+     - 10,078 (59.9%)
+     - 5,310 (31.5%)
+     - 1,446 (8.6%)
    * - ``bdc_tile``
      - ECO
-     - 16,762
-     - 12,981 (77.4%)
-     - 3,320 (19.8%)
-     - 461 (2.8%)
+     - 16,834
+     - 13,441 (79.8%)
+     - 3,057 (18.2%)
+     - 336 (2.0%)
    * - ``bdc_top``
      - closed
-     - 42,942
-     - 35,341 (82.3%)
-     - 5,413 (12.6%)
-     - 2,188 (5.1%)
+     - 44,499
+     - 39,918 (89.7%)
+     - 3,440 (7.7%)
+     - 1,141 (2.6%)
    * - ``bdc_top``
      - ECO
-     - 42,942
-     - 39,863 (92.8%)
-     - 2,811 (6.5%)
-     - 268 (0.6%)
+     - 44,499
+     - 43,030 (96.7%)
+     - 1,325 (3.0%)
+     - 144 (0.3%)
 
-Both levels meet the targets of at least 35% RVT and at most 28% SLVT. The tile moved 4,576 cells
-up (979 SLVT to LVT, 391 SLVT to RVT, 3,206 LVT to RVT), took one back and kept 123 clock cells.
-The top moved 5,449 cells up (927 SLVT to LVT, 993 SLVT to RVT, 3,529 LVT to RVT) and kept 846
+Both levels meet the targets of at least 35% RVT and at most 28% SLVT. The tile moved 4,141 cells
+up (778 SLVT to LVT, 332 SLVT to RVT, 3,031 LVT to RVT), took none back and kept 143 clock cells.
+The top moved 3,377 cells up (265 SLVT to LVT, 732 SLVT to RVT, 2,380 LVT to RVT) and kept 763
 clock and trunk cells. It lowered none, since every port path of the closed top already kept the
-15 ps (its setup was +39.5 ps at SS in the flow's timing); on the layouts of ``signoff_2`` it had
-lowered 17 cells on 15 port paths.
+15 ps (its setup was +32.7 ps at SS in the flow's timing). At release 1.0 the top had moved 5,449
+cells from a closed mix of 82.3% RVT, and the tile 4,576 from 56.0%.
 
 Leakage at TT
 ~~~~~~~~~~~~~
@@ -126,34 +126,35 @@ views as the power report's total, in uW.
      - Cells
    * - ``bdc_tile``
      - closed
-     - 1.190
-     - 5.708
-     - 21.015
-     - 27.91
+     - 1.263
+     - 5.433
+     - 16.926
+     - 23.62
    * - ``bdc_tile``
      - ECO
-     - 1.555
-     - 3.715
-     - 6.084
-     - 11.35
+     - 1.593
+     - 3.505
+     - 4.603
+     - 9.70
    * - ``bdc_top``
      - closed
-     - 4.715
-     - 11.809
-     - 38.093
-     - 54.62
+     - 5.154
+     - 8.004
+     - 21.382
+     - 34.54
    * - ``bdc_top``
      - ECO
-     - 5.450
-     - 7.111
-     - 13.472
-     - 26.03
+     - 5.657
+     - 4.119
+     - 11.576
+     - 21.35
 
-The top's figures are its own cells. Each tile copy adds its own 11.35 uW, so the block's cells
-leak 116.8 uW after the ECO against 277.9 uW before. The LVT and SLVT cells that remain still cost
-9.80 of the tile's 11.35 uW and 20.58 of the top's 26.03 uW.
+The top's figures are its own cells. Each tile copy adds its own 9.70 uW, so the block's cells
+leak 99.0 uW after the ECO against 223.5 uW before. The LVT and SLVT cells that remain still cost
+8.11 of the tile's 9.70 uW and 15.70 of the top's 21.35 uW. Of the top's 144 SLVT cells, 124 are
+clock gates, which keep their threshold with the rest of the clock tree.
 
-The 22 memories leak 2,835.80 uW at TT, about fifty times the closed top's own cells, and the
+The 22 memories leak 2,835.80 uW at TT, about eighty times the closed top's own cells, and the
 ECO does not change them. That figure rests on the typical-only model of ``fakeram_256x64``, which
 is the same at every corner, so it is kept apart from the cells' figures and carries no corner's
 spread.
@@ -162,7 +163,7 @@ Timing
 ~~~~~~
 
 Worst slack from the sign-off runs, in ps. Both modes read the same hold at every corner, and
-shift-mode setup has over 2.2 ns at every corner.
+shift-mode setup has over 2.4 ns at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -177,36 +178,36 @@ shift-mode setup has over 2.2 ns at every corner.
      - Hold FF
    * - ``bdc_tile``
      - closed
-     - +32.6
-     - +21.2
-     - +240.0
-     - +13.8
-     - +302.3
-     - +5.7
+     - +32.2
+     - +23.0
+     - +227.0
+     - +13.2
+     - +288.6
+     - +7.5
    * - ``bdc_tile``
      - ECO
-     - +8.8
-     - +23.9
-     - +205.8
-     - +15.6
-     - +283.4
-     - +5.8
+     - +9.8
+     - +26.7
+     - +199.0
+     - +15.9
+     - +273.2
+     - +7.8
    * - ``bdc_top``
      - closed
-     - +37.4
-     - +16.5
-     - +141.4
-     - +13.3
-     - +198.2
-     - +6.9
+     - +38.4
+     - +21.3
+     - +173.1
+     - +12.7
+     - +227.4
+     - +7.1
    * - ``bdc_top``
      - ECO
-     - +8.7
-     - +25.4
-     - +129.2
-     - +16.5
-     - +191.6
-     - +6.9
+     - +13.8
+     - +21.3
+     - +163.2
+     - +12.7
+     - +229.1
+     - +7.1
 
 Flat timing of the top with its eight tiles, in functional mode, in ps:
 
@@ -221,20 +222,21 @@ Flat timing of the top with its eight tiles, in functional mode, in ps:
      - Hold FF
    * - closed
      - closed
-     - +25.5
-     - +17.2
-     - +206.4
-     - +6.0
+     - +24.8
+     - +23.4
+     - +221.6
+     - +7.8
    * - ECO
      - ECO
-     - +2.2
-     - +24.1
-     - +194.8
-     - +6.0
+     - +4.4
+     - +24.7
+     - +222.7
+     - +8.1
 
-With both ECO levels the worst flat setup path lies inside a tile (+2.2 ps, in ``u_tile_5``, from
-``product_exponent[6]`` to the adder's ``s1_small[0]``); the closed pair's worst, +25.5 ps, is the
-same kind of path in ``u_tile_7``. Hold at FF stays at the closed levels' +6.0 ps.
+Both worst flat setup paths lie inside a tile and end in a lane's adder: with both ECO levels
+(+4.4 ps) from ``read_select[0]`` of lane 7 in ``u_tile_2`` to ``s1_small[0]``, and with the closed
+pair (+24.8 ps) from ``s1_small[1]`` to ``s2_leading[0]`` of lane 6 in ``u_tile_6``. Hold at FF
+rises from the closed levels' +7.8 ps to +8.1 ps.
 
 Sources
 -------
@@ -247,7 +249,7 @@ Sources
    * - cells and leakage by threshold
      - ``make eco-vt-leakage LEVEL=bdc_tile`` and ``LEVEL=bdc_top`` (``scripts/vt_leakage.tcl``)
    * - sign-off slack, closed and ECO
-     - run ``release_1_0``: the four sign-off runs of ``make signoff`` at commit 608853c
+     - run ``release_1_1``: the four sign-off runs of ``make signoff`` at commit 92a67cf
    * - flat timing and clock report
      - ``make flat-timing`` and ``make clock-report`` with ``TOP_DIR`` and ``TILE_DIR`` set to
        each pair of folders
@@ -279,7 +281,7 @@ the ECO's, and only the ECO's rows decide its result, each failing it on its own
 the wires before the constraints, so that the port budgets count from the register that sign-off
 picks. Before f77a161 it read them after, picked a late register (452.8 ps against a mean of
 405.8 ps at SS) and read the top's ECO at -4.4 ps at an input port, and that miss did not fail the
-target, because a later row's status overwrote it. With the fix the top's ECO reads +5.0 ps at SS
-(``release_1_0``), and ``make eco-timing-fault`` shows a miss ahead of passing rows failing it. The top's sign-off reads
+target, because a later row's status overwrote it. With the fix the top's ECO read +5.0 ps at SS
+(``release_1_0``), as it does again at the goal outline (``release_1_1``), and ``make eco-timing-fault`` shows a miss ahead of passing rows failing it. The top's sign-off reads
 the tile's verdict from ``build/signoff/bdc_tile_eco/report.json`` (``tile_report`` under
 ``[vars]``).

@@ -40,6 +40,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `traffic_1`_                  global route  n/a        n/a         n/a        n/a         n/a    nets over north-south cuts
 `floorplan_goal_2`_           route         +1.5       0.0         +12.2 FF   25          0      61,182 die, candidate g4
 `signoff_3`_                  sign-off      +38.4      0.0         +7.1 FF    n/a         0      all four PASS
+`release_1_1`_                sign-off      +38.4      0.0         +7.1 FF    n/a         0      all four PASS at release
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -71,3 +72,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _traffic_1: traffic_1.rst
 .. _floorplan_goal_2: floorplan_goal_2.rst
 .. _signoff_3: signoff_3.rst
+.. _release_1_1: release_1_1.rst

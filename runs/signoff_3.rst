@@ -95,5 +95,5 @@ memories' 2,835.8 uW rest on their typical-only model.
 Not done
 --------
 
-The and leakage notes still give release_1_0's figures. ``make signoff`` from a clean clone and
+The threshold and leakage notes still give release_1_0's figures. ``make signoff`` from a clean clone and
 ``signoff run --release`` have not been run at this outline, so there is no release 1.1 yet.

@@ -14,7 +14,13 @@ The specification is [doc/specification.rst](doc/specification.rst), the port an
 [doc/interface.rst](doc/interface.rst), and the review of the plan [doc/design_review.rst](doc/design_review.rst).
 Runs that decided something are recorded in [runs/](runs/runs.rst).
 
-## At the goal outline (after release 1.0)
+## Release 1.1
+
+Release 1.1 is the design and flow of commit 92a67cf. `make signoff` rebuilt it from a clean clone
+and `signoff run --release` then judged the four configurations on that build (run `release_1_1`,
+[runs/release_1_1.rst](runs/release_1_1.rst)). **The tile and the top are signed off**: all four
+configurations give SIGNOFF PASS under the release bars. Commits after 92a67cf change only
+documents and recorded figures.
 
 Since release 1.0 the top meets its die-area goal: 302.9 x 202.0 um (61,182 um2 against 61,600 um2),
 down from 330.5 x 220.3 um (72,811 um2). The tiles stop at M5, so the top's east-west wires cross them
@@ -23,53 +29,36 @@ memory rows, and the front end takes a room between the mask banks at their west
 router pins. The picture above is this top, routed. The traffic over its north-south cuts, the
 floorplans tried and the review of the new floorplan are in [runs/traffic_1.rst](runs/traffic_1.rst),
 [runs/floorplan_goal_2.rst](runs/floorplan_goal_2.rst) and the design review (rows R15 to R23).
+The RTL is that of the freeze (faf8d76), and the testbench and model those of release 1.0.
 
-Sign-off of commit 03f6d27, run `signoff_3` ([runs/signoff_3.rst](runs/signoff_3.rst)):
+Targets of the specification against the measured results of `release_1_1`, commit 92a67cf:
 
-| Configuration | Verdict | Setup at SS | Hold at FF | Drop |
-|---|---|---|---|---|
-| `bdc_tile` | SIGNOFF PASS | +32.2 ps | +7.5 ps | 0.22% |
-| `bdc_tile_eco` | SIGNOFF PASS | +9.8 ps | +7.8 ps | 0.22% |
-| `bdc_top` | SIGNOFF PASS | +38.4 ps | +7.1 ps | 1.59% |
-| `bdc_top_eco` | SIGNOFF PASS | +13.8 ps | +7.1 ps | 1.59% |
-
-**The top is signed off on this commit, but release 1.1 is not made yet**: `make signoff` from a clean
-checkout and `signoff run --release` on the four configurations have not been run at this outline.
-The hand-off in `build/handoff` (`make handoff`) and the integration notes are those of 03f6d27; the
-threshold and leakage notes still give release 1.0's figures, and `signoff_3` gives the new ones.
+| Target (specification) | Limit | Measured |
+|---|---|---|
+| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +32.2 ps at SS, hold +7.5 ps at FF; top: setup +38.4 ps at SS, hold +7.1 ps at FF (sign-off, both modes); flat across the levels: setup +24.8 ps at SS, hold +23.4 ps at SS and +7.8 ps at FF |
+| Sustained issue rate | at least 0.8 survivors a cycle | 0.893 (bench check at both levels) |
+| Wavelet to accumulator | at most 18 cycles | 12 on a hit, 13 after a miss, 16 for an opening pair (testbench `test=latency`) |
+| Cells | tile about 38,000, top about 32,000 | tile 15,064 at nine lanes (`LANES` at the top of its range), top 29,456 |
+| Insertion delay and skew in a tile | 380 ps, 60 ps | 154 ps, 7.3 ps |
+| Insertion delay and skew across the block | 640 ps, 120 ps | 306.2 to 435.0 ps, 81.8 ps at SS (45.2 ps at FF), flat on the routed levels |
+| Top registers against their mean arrival | 44.6 ps (5% of the period) | 33.4 ps |
+| Static drop per rail | 3% (1% tile, 2% top) | tile 0.22%; top VDD 1.59%, VSS 1.50% |
+| Outline | 1.5:1, tiles in two rows of four, channels at most 12 um; goal 61,600 um2 (top), 3,600 um2 (tile) | top 302.9 x 202.0 um (61,182 um2), 4.0 um channels; tile 73.0 x 44.0 um (3,213 um2) |
+| Utilization | 70% in the tiles, 63% for the top | tiles 78% at the floorplan, 79.9% placed; the top's own cells fill 28.8% of the die's free area and 41.6% of the band and the front end's room (floorplan check ranges 15 to 70% and 35 to 75%) |
+| Scan chains | at most 500 flops | 282 in a tile, 355 at the top |
+| SLVT at closure | at most 28% a level | tile 8.6%, top 2.6% |
+| Leakage ECO | at least 35% RVT, at most 28% SLVT, timing met, TT leakage before and after | tile 79.8% RVT, 2.0% SLVT, 23.62 to 9.70 uW; top's cells 96.7% RVT, 0.3% SLVT, 34.54 to 21.35 uW; memories 2,835.8 uW (typical-only model); setup +9.8 and +13.8 ps at SS, hold +7.8 and +7.1 ps at FF; flat +4.4 ps and +8.1 ps |
+| Sign-off | SIGNOFF PASS at both levels | `bdc_tile`, `bdc_top`: SIGNOFF PASS |
+| Sign-off after the leakage ECO | SIGNOFF PASS at both levels | `bdc_tile_eco`, `bdc_top_eco`: SIGNOFF PASS |
+| Release bars | `signoff run --release`, nothing open | all four: SIGNOFF PASS |
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit f77a161. `make signoff` rebuilt it from a clean clone
-at 608853c, which differs from f77a161 only in the recovery's timing check, and that check ran
-again at f77a161 on the same databases (run `release_1_0`). **The tile is signed off; the top is
-not**: it passes every check of its sign-off runs but the die-area goal, which stands open in
-`signoff/pending`. Under `signoff run --release`, `bdc_tile` and `bdc_tile_eco` give SIGNOFF PASS,
-and `bdc_top` and `bdc_top_eco` give SIGNOFF FAIL on that open goal alone, since nothing may be open
-at a release. What ran for the release and what did not is in [runs/release_1_0.rst](runs/release_1_0.rst).
-Commits after f77a161 change only documents, recorded figures and the pending list.
-
-Targets of the specification against the measured results of `release_1_0`. Its routed top is
+Release 1.0 is the design and flow of commit f77a161 (run `release_1_0`,
+[runs/release_1_0.rst](runs/release_1_0.rst)). It signed off the tile and its recovery. The top
+and its recovery passed every check but the die-area goal (72,811 um2), so under `signoff run
+--release` they gave SIGNOFF FAIL on that goal alone. Its routed top is
 [doc/img/bdc_top_routed.png](doc/img/bdc_top_routed.png).
-
-| Target (specification) | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +32.6 ps at SS, hold +5.7 ps at FF; top: setup +37.4 ps at SS, hold +6.9 ps at FF (sign-off, both modes); flat across the levels: setup +25.5 ps at SS, hold +17.2 ps at SS and +6.0 ps at FF | release_1_0, 608853c |
-| Sustained issue rate | at least 0.8 survivors a cycle | 0.893 | release_1_0, bench check at both levels |
-| Wavelet to accumulator | at most 18 cycles | 12 on a hit, 13 after a miss, 16 for an opening pair | testbench `test=latency` |
-| Cells | tile about 38,000, top about 32,000 | tile 15,064 at nine lanes (`LANES` at the top of its range), top 29,042 | release_1_0, 608853c |
-| Insertion delay and skew in a tile | 380 ps, 60 ps | 149 ps, 17 ps | release_1_0, 608853c |
-| Insertion delay and skew across the block | 640 ps, 120 ps | 470.7 ps, 79.8 ps at SS (35.6 ps at FF), flat on the routed levels | release_1_0, 608853c |
-| Top registers against their mean arrival | 44.6 ps (5% of the period) | 37.3 ps | release_1_0, 608853c |
-| Static drop per rail | 3% (1% tile, 2% top) | tile 0.28%; top VDD 1.36%, VSS 1.66% | release_1_0, 608853c |
-| Outline | 1.5:1, tiles in two rows of four, channels at most 12 um; goal 61,600 um2 (top), 3,600 um2 (tile) | top 330.5 x 220.3 um (72,811 um2, goal missed, listed), 6 um channels; tile 3,568 um2 | release_1_0, 608853c |
-| Utilization | 70% in the tiles, 63% for the top | tiles 70% at the floorplan; the top's own cells fill 20.0% of the die's free area and 54.0% of the band (floorplan check ranges 15 to 70% and 40 to 75%) | release_1_0, 608853c |
-| Scan chains | at most 500 flops | 282 in a tile, 355 at the top | release_1_0, 608853c |
-| SLVT at closure | at most 28% a level | tile 10.9%, top 5.1% | release_1_0, 608853c |
-| Leakage ECO | at least 35% RVT, at most 28% SLVT, timing met, TT leakage before and after | tile 77.4% RVT, 2.8% SLVT, 27.91 to 11.35 uW; top's cells 92.8% RVT, 0.6% SLVT, 54.62 to 26.03 uW; memories 2,835.8 uW (typical-only model); setup +8.8 and +8.7 ps at SS, hold +5.8 and +6.9 ps at FF; flat +2.2 ps and +6.0 ps | release_1_0, 608853c |
-| Sign-off | SIGNOFF PASS at both levels | `bdc_tile`: SIGNOFF PASS; `bdc_top`: SIGNOFF OPEN, every check passes but the die-area goal (listed) | release_1_0, 608853c |
-| Sign-off after the leakage ECO | SIGNOFF PASS at both levels | `bdc_tile_eco`: SIGNOFF PASS; `bdc_top_eco`: SIGNOFF OPEN, every check passes but the die-area goal (listed) | release_1_0, 608853c |
-| Release bars | `signoff run --release`, nothing open | `bdc_tile`, `bdc_tile_eco`: SIGNOFF PASS; `bdc_top`, `bdc_top_eco`: SIGNOFF FAIL on the open die-area goal alone, every other check passed | release_1_0, f77a161 |
 
 Run names refer to [runs/](runs/runs.rst), where each record gives the commit and command that made
 its figures.
@@ -84,19 +73,17 @@ routing and GDS at both levels at 892.8 ps, the static drop on both rails, flat 
 recovery of both levels with its own sign-off configurations, the tile's recovered views and the
 block's timing models with their clock insertion, the hand-off (`make handoff`, with
 [doc/integration.rst](doc/integration.rst) for the integration team), release 1.0 from one clean
-rebuild, and the top at its goal outline with SIGNOFF PASS for all four configurations
-(`signoff_3`). Every make rule of the layout, the tile's views and the recovery now reruns
+rebuild, the top at its goal outline, and release 1.1, in which all four configurations give
+SIGNOFF PASS under the release bars (`release_1_1`). Every make rule of the layout, the tile's views and the recovery now reruns
 on a change of its inputs' content, not of their dates.
 
 Open:
-- Release 1.1: the clean rebuild (`make signoff`), `signoff run --release` on all four
-  configurations, its record and runs/signoff.csv from that run, and the threshold and leakage notes
-  brought to the new outline.
 - A gap in the bench (`bdc_top.bench_mask_line` in `signoff/pending`): mutant 0 of the top's draw,
   which loses a mask word applied to a line of the mask unit that already holds its sample,
   survives; most likely no test applies two such words in one cycle. The testbench is locked for
   the area work, so its test comes after release 1.1. The other nine survivors of both levels read
-  as equivalent or as power only (`release_1_0`).
+  as equivalent or as power only (`release_1_0`). The sign-off's mutant check passes at both
+  levels, since the survivors stay within its bars, so this gap does not stop the release.
 - The tiles' port budgets (`bdc_top.tile_budgets` in `signoff/pending`): with the weight banks at
   the east end, the feed weights of tiles 1, 4, 5 and 6 reach the tiles up to 80.6 ps after their
   budget, and the egress needs `drain_valid` up to 202 ps before the tiles may deliver it
