@@ -132,23 +132,20 @@ module bdc_egress
   end
 
   // chain of beats, beat j is neurons 8j to 8j+7, beat 0 nearest the pin.
-  // drain_valid selects the data but does not open the clock gate, whose
-  // enable would be due too early across the die
+  // A free chain takes the drain registers in every cycle, so drain_valid
+  // reaches only the chain control and not the selects of the beat registers,
+  // which it could not reach in time from the far tiles. The tiles' drain
+  // registers hold a drain until it is taken, and a free chain is never read
   logic [127:0] chain [BEATS];
 
   assign push_data = chain[0];
 
   for (genvar j = 0; j < BEATS; j++) begin : g_beat
-    localparam int FIRST_TILE = (8 * j) / LANES;
-    localparam int LAST_TILE = (8 * j + 7) / LANES;
-
-    logic arrived;
     logic load_beat;
     logic clk_beat;
     logic [127:0] data;
 
-    assign arrived = |drain_valid[LAST_TILE:FIRST_TILE];
-    assign load_beat = chain_free && (pending || arrived);
+    assign load_beat = chain_free;
 
     bdc_clock_gate u_gate (
       .clk         (clk),
