@@ -292,11 +292,13 @@ check-views-fault:
 # layout, which needs only the tile's views, and the top's runs wait for both, since each
 # reads the verdict of its tile. A step that fails is recorded and the rest still run, so
 # the summary shows them all.
-SIGNOFF_CHECKS := clock_report flat_timing vt_leakage check_views scan_sim_tile scan_sim_top reset_sim \
+SIGNOFF_CHECKS := clock_report flat_timing vt_leakage check_views tile_budgets scan_sim_tile scan_sim_top reset_sim \
 	check_floorplan_tile check_floorplan_top check_routed_tile check_routed_top equivalence_tile equivalence_top
-SIGNOFF_ECO_CHECKS := eco_timing_tile eco_timing_top eco_vt_tile eco_vt_top flat_timing_eco clock_report_eco check_views_eco
+SIGNOFF_ECO_CHECKS := eco_timing_tile eco_timing_top eco_vt_tile eco_vt_top flat_timing_eco clock_report_eco check_views_eco \
+	tile_budgets_eco
 SIGNOFF_STEPS := tile_layout tile_views eco_tile top_layout power_sources eco_top signoff_tile signoff_tile_eco \
-	signoff_top signoff_top_eco $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) eco_timing_fault handoff handoff_sdc_fault
+	signoff_top signoff_top_eco $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) eco_timing_fault tile_budgets_fault handoff \
+	handoff_sdc_fault
 step_tile_layout = $(MAKE) --no-print-directory LEVEL=bdc_tile final gds
 step_tile_views = $(MAKE) --no-print-directory views
 step_top_layout = $(MAKE) --no-print-directory LEVEL=bdc_top final gds
@@ -307,6 +309,7 @@ step_clock_report = $(MAKE) --no-print-directory clock-report
 step_flat_timing = $(MAKE) --no-print-directory flat-timing
 step_vt_leakage = $(MAKE) --no-print-directory vt-leakage
 step_check_views = $(MAKE) --no-print-directory check-views
+step_tile_budgets = $(MAKE) --no-print-directory tile-budgets
 step_scan_sim_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile scan-sim
 step_scan_sim_top = $(MAKE) --no-print-directory LEVEL=bdc_top scan-sim
 step_reset_sim = $(MAKE) --no-print-directory reset-sim
@@ -327,6 +330,8 @@ step_eco_vt_top = $(MAKE) --no-print-directory LEVEL=bdc_top eco-vt-leakage
 step_flat_timing_eco = $(MAKE) --no-print-directory flat-timing TOP_DIR=build/bdc_top/eco TILE_DIR=build/bdc_tile/eco CHECKS=$(CHECKS)/eco
 step_clock_report_eco = $(MAKE) --no-print-directory clock-report TOP_DIR=build/bdc_top/eco TILE_DIR=build/bdc_tile/eco CHECKS=$(CHECKS)/eco
 step_check_views_eco = $(MAKE) --no-print-directory check-views TILE_DIR=build/bdc_tile/eco
+step_tile_budgets_eco = $(MAKE) --no-print-directory tile-budgets BUDGET_TOP=build/bdc_top/eco BUDGET_VIEWS=build/bdc_tile/eco/views
+step_tile_budgets_fault = $(MAKE) --no-print-directory tile-budgets-fault
 step_eco_timing_fault = $(MAKE) --no-print-directory LEVEL=bdc_tile eco-timing-fault
 step_handoff = $(MAKE) --no-print-directory handoff
 step_handoff_sdc_fault = $(MAKE) --no-print-directory handoff-sdc-fault
@@ -350,7 +355,8 @@ signoff:
 		( $(call signoff_step,top_layout); $(call signoff_step,power_sources); $(call signoff_step,eco_top) ); wait
 	@$(call signoff_step,signoff_top)
 	@$(call signoff_step,signoff_top_eco)
-	@$(foreach name,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) eco_timing_fault handoff handoff_sdc_fault,$(call signoff_step,$(name));)
+	@$(foreach name,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) eco_timing_fault tile_budgets_fault handoff handoff_sdc_fault, \
+		$(call signoff_step,$(name));)
 	@failed=$$(grep -c '^[a-z_]* *FAIL ' $(CHECKS)/signoff/summary.txt); \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(CHECKS)/signoff"; \
 	test $$failed -eq 0

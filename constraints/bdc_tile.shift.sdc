@@ -30,3 +30,13 @@ set_input_delay {*}$outside -max $shift_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $shift_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The chains pass straight to the top's scan pins, whose 2 ns come on top of the wire, so their
+# budgets are taken from the routed top with the margin of the functional budgets. The least
+# budgets are those of the functional mode, which the tile's hold repair sees (specification,
+# Timing budgets).
+set_input_delay {*}$outside -max 2225 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2225 [get_ports scan_out*]
+set_input_delay {*}$outside -min -10 [get_ports scan_in*]
+set_output_delay {*}$outside -min -25 [get_ports drain_data*]
+set_output_delay {*}$outside -min -5 [get_ports scan_out*]

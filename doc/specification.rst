@@ -95,7 +95,10 @@ to BF16 (bdc_bf16_round), loads the tile's drain register and sets the empty bit
 **Egress (bdc_egress).** Loads the drain registers into a chain of ``LANES`` beats that runs west along
 the band and shifts one beat a cycle towards the gout register at the west edge. ``gout_ready`` is
 registered at its pin, the gout register has a two-entry skid buffer, and the registered copy stops the
-chain.
+chain. While the chain is free its beat registers take the drain registers in every cycle, and tile 0's
+``drain_valid`` starts it. A tile's drain register holds a drain until the chain has taken it (the
+credits above), so the valid reaches only the chain control and not the selects of 1,152 beat
+registers, which it could not reach in time from the far tiles.
 
 **Reset (bdc_reset).** ``rst_n`` is registered at its pin on the west edge, once more for each tile
 column, and again inside each tile. All logic and both readies are reset from these copies, so the
@@ -140,22 +143,55 @@ In shift mode every port has 2 ns. An input with a 360 ps budget leaves 892.8 - 
 derate and setup, for the pin buffer and the wire to its register, so every functional port is registered
 within a few micrometres of its pin.
 
-The tile's ports are timed against budgets of their own. The feed inputs arrive from the feed
-registers in the band, over the north tiles on M7 to the south tiles, and the drain outputs go to the
-egress chain in the band. The top keeps the budgets of the controls, the deltas and the reset, but not
-all of them: with the weight banks at the east end, the feed weights of some tiles arrive after their
-budget, and the egress needs ``drain_valid`` well before the tile may deliver it, since one valid
-opens the load of 256 beat registers. These paths are closed flat across the two levels, where the
-tile's own input and output paths take less than their budgets, and ``make tile-budgets`` reports each
-tile pin against its budget.
+The tile's ports are timed against budgets of their own, one for each port and the same for all eight
+tiles. A budget is the top's share of the period at the tile pin: for an input, its latest arrival
+after the mean clock arrival of the top's registers, and for an output, the time from the pin to the
+capture, within the period and its setup uncertainty. The shares were read on the routed top at SS
+(``make tile-budgets``, run ``tile_budgets_1``, the top with the egress of release 1.2 and the tile of
+release 1.1), and each budget is the worst share of the eight tiles with 60 ps of margin, rounded up
+to 5 ps. Of the margin, 40 ps covers the top's later changes: between the routed top of release 1.1
+and that top, with the same floorplan and tile, the worst share of a port moved by up to 33.5 ps
+(``feed_slot``). The other 20 ps covers the spread between the instances, since a tile's registers are
+clocked up to 18.5 ps after the top's mean at SS (tile 2), and its outputs leave that much later than
+its budget says. The least budgets come from the earliest shares at FF in both modes in the same way,
+with 20 ps of margin (6.6 ps of movement between the same two tops and 13.6 ps of spread), and stay at
+0 where the earliest share lies above the margin. Shift mode uses the least budgets of the functional
+mode, which the tile's hold repair sees. The shift-mode shares were read in the same run on the first top
+laid out against the budgets (below).
 
-===========================  ==========  =============
-Tile port                    Direction   Budget
-===========================  ==========  =============
-feed_*, rst_n                in          357 ps (40%)
-drain_valid, drain_data      out         357 ps (40%)
-scan_in, scan_out            in, out     100 ps
-===========================  ==========  =============
+===========================  ==========  ============  ==========  ============  ============
+Tile port                    Direction   Top at SS     Budget      Top at FF     Least budget
+===========================  ==========  ============  ==========  ============  ============
+feed_weight                  in          452.8 ps      515 ps      35.3 ps       0
+feed_delta                   in          311.7 ps      375 ps      31.0 ps       0
+feed_valid                   in          285.0 ps      345 ps      32.8 ps       0
+feed_op                      in          281.2 ps      345 ps      39.9 ps       0
+feed_slot                    in          307.8 ps      370 ps      39.1 ps       0
+rst_n                        in          261.4 ps      325 ps      52.7 ps       0
+scan_en                      in          382.5 ps      445 ps      74.7 ps       0
+scan_in                      in          269.7 ps      330 ps      14.5 ps       -10 ps
+drain_valid                  out         341.2 ps      405 ps      39.4 ps       0
+drain_data                   out         425.6 ps      490 ps      -4.5 ps       -25 ps
+scan_out                     out         217.4 ps      280 ps      15.5 ps       -5 ps
+===========================  ==========  ============  ==========  ============  ============
+
+In shift mode every tile port has 2 ns, as the top's own ports do, except the chain ports, which pass
+straight to the top's scan pins and so have 2,225 ps (the top's 2,163.5 ps at SS with the same
+margin). The feed weights of the far tiles arrive last, from the weight banks at the east end, and
+the top's ``scan_en`` tree reaches the tiles after 8,497 of the top's own flops. The egress needs the
+drain data of the south tiles early, because the beat registers lie in the band. Only tile 0's
+``drain_valid`` is used, by the egress chain control (Egress above), and the other tiles'
+``drain_valid`` pins are left unconnected.
+
+The top is laid out against the budgets, not against the tile's own paths. Its layout reads the tile
+by budget views (``scripts/budget_view.py``), the tile's own timing views with each port arc moved
+by a constant so that it gives the port's budget at the smallest slews and the tile's 4 fF load,
+counted from the tile registers' mean clock arrival (138.9 ps at SS and 84.1 ps at FF from the tile's
+clock pin) and net of the 5% derate that the top applies to them: the setup arcs and latest output
+delays at SS, the hold arcs and earliest output delays at FF. The sign-off and the flat timing read
+the tile's own views. The leakage recovery of the top keeps the paths to and from the tile pins as
+they closed. ``make tile-budgets`` checks every tile pin of the routed top against the budgets, in
+both modes at SS and at FF, and fails on any pin outside its budget.
 
 Sizing
 ------

@@ -79,6 +79,8 @@ step floorplan_bdc_top make LEVEL=bdc_top check-floorplan
 step floorplan_fault make check-floorplan-fault
 step floorplan_top_fault make check-floorplan-top-fault
 step handoff_fault make handoff-fault
+step tile_budgets make tile-budgets
+step tile_budgets_fault make tile-budgets-fault
 step scan_bdc_tile make LEVEL=bdc_tile scan-sim
 step scan_bdc_top make LEVEL=bdc_top scan-sim
 step scan_fault make scan-sim-fault

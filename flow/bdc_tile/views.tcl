@@ -44,6 +44,12 @@ if {$stage eq "final"} {
 
 write_timing_model -library_name bdc_tile_$corner $views/bdc_tile_$corner.lib
 
+# the registers' mean clock arrival, from which the budget views count the port budgets
+set ::clock_tree_built 1
+set insertion [open $views/bdc_tile_$corner.insertion w]
+puts $insertion [format "mean_clock_arrival_ps %.2f" [mean_clock_arrival clk]]
+close $insertion
+
 # the abstract is the same at every corner and is written with the slow view
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/bdc_tile.lef

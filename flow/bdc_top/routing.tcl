@@ -43,14 +43,14 @@ proc read_port_budgets {} {
   set_propagated_clock [all_clocks]
 }
 
-# a routing stage of the top: cells, memories and the tile's own view at both corners
+# a routing stage of the top: cells, memories and the tile's budget view at both corners
 proc open_top_stage {name} {
   global build blocks corners signal_layers clock_layers
   read_corner_views
   foreach block $blocks {
     read_lef build/$block/views/$block.lef
     foreach corner $corners {
-      read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+      read_liberty -corner $corner build/$block/views/${block}_budget_$corner.lib
     }
   }
   read_db $build/$name.odb

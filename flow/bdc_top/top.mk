@@ -1,10 +1,12 @@
 # the tile's abstract and timing views, and the top's layout stages, which read them
 
 TILE_VIEWS := build/bdc_tile/views/bdc_tile.lef $(foreach corner,ss tt ff,build/bdc_tile/views/bdc_tile_$(corner).lib)
+# the top's layout reads the tile by views whose port arcs give the tile's port budgets
+BUDGET_VIEWS_TILE := $(foreach corner,ss ff,build/bdc_tile/views/bdc_tile_budget_$(corner).lib)
 
 .PHONY: views top-report tile-budgets
 
-views: $(TILE_VIEWS)
+views: $(TILE_VIEWS) $(BUDGET_VIEWS_TILE)
 
 # one session a corner, so that each view carries only its own corner's delays; a view is written
 # again when the content of its inputs changes
@@ -18,10 +20,15 @@ build/bdc_tile/views/bdc_tile_%.lib: build/bdc_tile/views_%.stamp
 
 build/bdc_tile/views/bdc_tile.lef: build/bdc_tile/views/bdc_tile_ss.lib
 
+build/bdc_tile/views/bdc_tile_budget_%.lib: build/bdc_tile/views/bdc_tile_%.lib constraints/bdc_tile.func.sdc \
+		scripts/budget_view.py
+	python3 scripts/budget_view.py --lib $< --sdc constraints/bdc_tile.func.sdc \
+		--insertion build/bdc_tile/views/bdc_tile_$*.insertion --corner $* --out $@
+
 top_stage = LEVEL=bdc_top PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_splash -threads $(THREADS) \
 	flow/bdc_top/stage_$(1).tcl >build/bdc_top/logs/$(1).log 2>&1
 
-build/bdc_top/floorplan.stamp: build/bdc_tile/views/bdc_tile.lef build/bdc_tile/views/bdc_tile_ss.lib
+build/bdc_top/floorplan.stamp: build/bdc_tile/views/bdc_tile.lef build/bdc_tile/views/bdc_tile_budget_ss.lib
 
 build/bdc_top/floorplan.odb: build/bdc_top/floorplan.stamp
 	$(call top_stage,floorplan)
@@ -66,9 +73,10 @@ TOP_ROUTE_FILES := flow/bdc_top/routing.tcl flow/bdc_top/stage_global_route.tcl 
 
 TOP_HOOKS := $(wildcard $(LAYOUT_HOOKS)/bdc_top/*.tcl)
 
-build/bdc_top/global_route.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_global_route.tcl $(TILE_VIEWS) $(TOP_HOOKS)
-build/bdc_top/routed.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_route.tcl $(TILE_VIEWS) $(TOP_HOOKS)
-build/bdc_top/final.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_final.tcl $(TILE_VIEWS)
+build/bdc_top/global_route.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_global_route.tcl $(BUDGET_VIEWS_TILE) \
+	$(TOP_HOOKS)
+build/bdc_top/routed.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_route.tcl $(BUDGET_VIEWS_TILE) $(TOP_HOOKS)
+build/bdc_top/final.stamp: flow/bdc_top/routing.tcl flow/bdc_top/stage_final.tcl $(BUDGET_VIEWS_TILE)
 
 build/bdc_top/global_route.odb: build/bdc_top/global_route.stamp
 	$(call top_stage,global_route)
@@ -94,8 +102,40 @@ build/bdc_top/reports/final.png: build/bdc_top/final.def flow/bdc_top/picture.tc
 	QT_QPA_PLATFORM=offscreen STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash flow/bdc_top/picture.tcl \
 		>build/bdc_top/logs/picture_final.log 2>&1
 
-# the top's signals at the tiles' pins against the tiles' own port budgets, a report
-tile-budgets: build/bdc_top/final.odb
-	LEVEL=bdc_top PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_splash -threads $(THREADS) \
-		flow/bdc_top/tile_budgets.tcl >build/bdc_top/logs/tile_budgets.log 2>&1
-	@cat build/bdc_top/reports/tile_budgets.txt
+# The top's arrival at each tile pin and the time by which it needs each tile output, against
+# the tile's own port budgets: setup at SS and hold at FF in both modes, one session each
+BUDGET_TOP ?= build/bdc_top
+BUDGET_VIEWS ?= build/bdc_tile/views
+BUDGET_CHECKS ?= build/checks/$(subst /,_,$(BUDGET_TOP))
+
+# $(call budget_session,MODE,CORNER,TILE_SDC,PREFIX)
+budget_session = MODE=$(1) CORNER=$(2) TOP_DIR=$(BUDGET_TOP) TILE_VIEWS=$(BUDGET_VIEWS) TILE_SDC=$(3) \
+	OUT=$(BUDGET_CHECKS)/$(4)tile_budgets_$(1)_$(2).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call check_session,flow/bdc_top/tile_budgets.tcl,$(BUDGET_CHECKS)/$(4)tile_budgets_$(1)_$(2).log); \
+	status=$$?; grep -E '^(tile budgets|Error)' $(BUDGET_CHECKS)/$(4)tile_budgets_$(1)_$(2).log; exit $$status
+
+tile-budgets:
+	@mkdir -p $(BUDGET_CHECKS)
+	@status=0; \
+	for mode in func shift; do \
+		for corner in ss ff; do \
+			( $(call budget_session,$${mode},$${corner},constraints/bdc_tile.$${mode}.sdc) ) || status=1; \
+		done; \
+	done; \
+	grep -h FAIL $(BUDGET_CHECKS)/tile_budgets_*.txt; \
+	exit $$status
+
+# the tile's constraints with the budget of its tightest pin at SS cut by the largest headroom
+# that the check found; the check must fail on that pin
+tile-budgets-fault: tile-budgets
+	@mkdir -p $(BUDGET_CHECKS)/fault
+	python3 scripts/cut_tile_budget.py --report $(BUDGET_CHECKS)/tile_budgets_func_ss.txt \
+		--sdc constraints/bdc_tile.func.sdc --out $(BUDGET_CHECKS)/fault/bdc_tile.func.sdc >$(BUDGET_CHECKS)/fault/cut.txt
+	@cat $(BUDGET_CHECKS)/fault/cut.txt
+	@if ( $(call budget_session,func,ss,$(BUDGET_CHECKS)/fault/bdc_tile.func.sdc,fault_) ); then \
+		echo "tile-budgets-fault: the cut budget passed"; exit 1; \
+	fi
+	@pin="$$(sed -n 's/^cut \([^ ]*\) \([^ ]*\) .*/\1 \2/p' $(BUDGET_CHECKS)/fault/cut.txt)"; \
+	grep -E "^$${pin% *} +$$(printf '%s' "$${pin#* }" | sed 's/[*]/[*]/g') .* FAIL$$" $(BUDGET_CHECKS)/fault_tile_budgets_func_ss.txt \
+		|| { echo "tile-budgets-fault: $$pin was not among the failures"; exit 1; }
+	@echo "tile-budgets-fault: the cut budget was caught"

@@ -10,6 +10,20 @@ set eco_swap_clock_cells 0
 # tile and 9.2 ps worse with the tile's ECO, so port paths keep 15 ps.
 set eco_port_margin 15
 
+# The tiles' port budgets are taken from the closed top, so the paths to and from the tile pins
+# keep the timing they closed with. Without this the recovery took 41 ps at the tiles' scan_en.
+proc eco_held_pins {} {
+  set inputs [get_pins u_tile_*/* -filter "direction == input"]
+  set outputs [get_pins u_tile_*/* -filter "direction == output"]
+  set held {}
+  foreach pin [concat [get_fanin -to $inputs -flat] [get_fanout -from $outputs -flat]] {
+    if {![sta::is_clock $pin]} {
+      lappend held $pin
+    }
+  }
+  return $held
+}
+
 # cells, memories and the tile's ECO views, with port budgets from the registers that each
 # corner picks on the closed top's wires
 proc open_eco_start {} {

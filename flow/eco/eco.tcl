@@ -17,6 +17,9 @@ proc open_eco_start {} {
 set eco_keep {}
 set eco_swap_clock_cells 0
 set eco_port_margin 0
+proc eco_held_pins {} {
+  return {}
+}
 source flow/eco/$level.tcl
 
 set eco $build/eco
@@ -137,9 +140,32 @@ foreach pin [concat [get_fanin -to [all_outputs] -flat] [get_fanout -from [all_i
 }
 puts "[dict size $port_pins] pins on port paths keep [format %.1f $port_margin] ps of setup"
 
+# pins that the level holds at their closed timing lose no setup at all
+set held_pins [dict create]
+foreach pin [eco_held_pins] {
+  dict set held_pins [get_full_name $pin] 1
+}
+set free {}
+foreach cell $candidates {
+  set held 0
+  foreach pin [get_pins -of_objects $cell] {
+    if {[dict exists $held_pins [get_full_name $pin]]} {
+      set held 1
+    }
+  }
+  if {!$held} {
+    lappend free $cell
+  }
+}
+puts "[dict size $held_pins] pins keep all their setup, [expr {[llength $candidates] - [llength $free]}] cells on them stay"
+set candidates $free
+
 proc setup_margins {pins} {
-  global setup_margin port_margin port_pins
-  lmap pin $pins {expr {[dict exists $port_pins [get_full_name $pin]] ? $port_margin : $setup_margin}}
+  global setup_margin port_margin port_pins held_pins
+  lmap pin $pins {
+    set name [get_full_name $pin]
+    expr {[dict exists $held_pins $name] ? 1e9 : [dict exists $port_pins $name] ? $port_margin : $setup_margin}
+  }
 }
 
 # a pin may lose slack only while it stays above its margin
