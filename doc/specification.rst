@@ -149,7 +149,8 @@ after the mean clock arrival of the top's registers, and for an output, the time
 capture, within the period and its setup uncertainty. The shares were read on the routed top at SS
 (``make tile-budgets``, run ``tile_budgets_1``, the top with the egress of release 1.2 and the tile of
 release 1.1), and each budget is the worst share of the eight tiles with 60 ps of margin, rounded up
-to 5 ps. Of the margin, 40 ps covers the top's later changes: between the routed top of release 1.1
+to 5 ps, but never under 40% of the period (357.12 ps), the least that the port limits allow. Of the
+margin, 40 ps covers the top's later changes: between the routed top of release 1.1
 and that top, with the same floorplan and tile, the worst share of a port moved by up to 33.5 ps
 (``feed_slot``). The other 20 ps covers the spread between the instances, since a tile's registers are
 clocked up to 18.5 ps after the top's mean at SS (tile 2), and its outputs leave that much later than
@@ -164,15 +165,15 @@ Tile port                    Direction   Top at SS     Budget      Top at FF    
 ===========================  ==========  ============  ==========  ============  ============
 feed_weight                  in          452.8 ps      515 ps      35.3 ps       0
 feed_delta                   in          311.7 ps      375 ps      31.0 ps       0
-feed_valid                   in          285.0 ps      345 ps      32.8 ps       0
-feed_op                      in          281.2 ps      345 ps      39.9 ps       0
+feed_valid                   in          285.0 ps      357.12 ps   32.8 ps       0
+feed_op                      in          281.2 ps      357.12 ps   39.9 ps       0
 feed_slot                    in          307.8 ps      370 ps      39.1 ps       0
-rst_n                        in          261.4 ps      325 ps      52.7 ps       0
+rst_n                        in          261.4 ps      357.12 ps   52.7 ps       0
 scan_en                      in          382.5 ps      445 ps      74.7 ps       0
-scan_in                      in          269.7 ps      330 ps      14.5 ps       -10 ps
+scan_in                      in          269.7 ps      357.12 ps   14.5 ps       -10 ps
 drain_valid                  out         341.2 ps      405 ps      39.4 ps       0
 drain_data                   out         425.6 ps      490 ps      -4.5 ps       -25 ps
-scan_out                     out         217.4 ps      280 ps      15.5 ps       -5 ps
+scan_out                     out         217.4 ps      357.12 ps   15.5 ps       -5 ps
 ===========================  ==========  ============  ==========  ============  ============
 
 In shift mode every tile port has 2 ns, as the top's own ports do, except the chain ports, which pass

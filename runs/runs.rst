@@ -41,6 +41,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `floorplan_goal_2`_           route         +1.5       0.0         +12.2 FF   25          0      61,182 die, candidate g4
 `signoff_3`_                  sign-off      +38.4      0.0         +7.1 FF    n/a         0      all four PASS
 `release_1_1`_                sign-off      +38.4      0.0         +7.1 FF    n/a         0      all four PASS at release
+`tile_budgets_1`_             route         +23.7      0.0         +9.7 FF    n/a         0      tile pins in budget, both tops
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -73,3 +74,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _floorplan_goal_2: floorplan_goal_2.rst
 .. _signoff_3: signoff_3.rst
 .. _release_1_1: release_1_1.rst
+.. _tile_budgets_1: tile_budgets_1.rst

@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--ff", required=True, nargs="+", help="reports at FF")
     parser.add_argument("--setup-margin", type=float, required=True)
     parser.add_argument("--hold-margin", type=float, required=True)
+    parser.add_argument("--floor", type=float, default=0.0, help="least budget that the limits allow, ps")
     args = parser.parse_args()
 
     late = {}
@@ -38,12 +39,12 @@ def main():
         for port, share in shares(path, "min").items():
             early[port] = min(early.get(port, share), share)
 
-    # budgets round outwards to 5 ps; a least budget above zero is left at zero
+    # budgets round outwards to 5 ps, and none goes under the floor; a least budget above zero is left at zero
     print(f"{'port':14s} {'top SS':>8s} {'budget':>8s} {'top FF':>8s} {'least':>8s}")
     for port in sorted(late):
-        budget = 5 * math.ceil((late[port] + args.setup_margin) / 5)
+        budget = max(5 * math.ceil((late[port] + args.setup_margin) / 5), args.floor)
         least = min(0, 5 * math.floor((early[port] - args.hold_margin) / 5))
-        print(f"{port:14s} {late[port]:8.1f} {budget:8d} {early[port]:8.1f} {least:8d}")
+        print(f"{port:14s} {late[port]:8.1f} {budget:8.2f} {early[port]:8.1f} {least:8d}")
 
 
 if __name__ == "__main__":
