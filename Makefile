@@ -304,7 +304,8 @@ step_tile_views = $(MAKE) --no-print-directory views
 step_top_layout = $(MAKE) --no-print-directory LEVEL=bdc_top final gds
 step_power_sources = $(MAKE) --no-print-directory power-sources
 step_signoff_tile = signoff run signoff/bdc_tile.toml -j 8 --record
-step_signoff_top = signoff run signoff/bdc_top.toml -j 8 --record
+# the top's runs have the machine to themselves
+step_signoff_top = signoff run signoff/bdc_top.toml -j 14 --record
 step_clock_report = $(MAKE) --no-print-directory clock-report
 step_flat_timing = $(MAKE) --no-print-directory flat-timing
 step_vt_leakage = $(MAKE) --no-print-directory vt-leakage
@@ -322,7 +323,7 @@ step_equivalence_top = $(MAKE) --no-print-directory LEVEL=bdc_top equivalence
 step_eco_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile eco eco-views
 step_eco_top = $(MAKE) --no-print-directory LEVEL=bdc_top eco
 step_signoff_tile_eco = signoff run signoff/bdc_tile_eco.toml -j 8 --record
-step_signoff_top_eco = signoff run signoff/bdc_top_eco.toml -j 8 --record
+step_signoff_top_eco = signoff run signoff/bdc_top_eco.toml -j 14 --record
 step_eco_timing_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile eco-timing
 step_eco_timing_top = $(MAKE) --no-print-directory LEVEL=bdc_top eco-timing
 step_eco_vt_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile eco-vt-leakage
