@@ -187,7 +187,7 @@ drain data of the south tiles early, because the beat registers lie in the band.
 The top is laid out against the budgets, not against the tile's own paths. Its layout reads the tile
 by budget views (``scripts/budget_view.py``), the tile's own timing views with each port arc moved
 by a constant so that it gives the port's budget at the smallest slews and the tile's 4 fF load,
-counted from the tile registers' mean clock arrival (138.9 ps at SS and 84.1 ps at FF from the tile's
+counted from the tile registers' mean clock arrival (139.5 ps at SS and 84.5 ps at FF from the tile's
 clock pin) and net of the 5% derate that the top applies to them: the setup arcs and latest output
 delays at SS, the hold arcs and earliest output delays at FF. The sign-off and the flat timing read
 the tile's own views. The leakage recovery of the top keeps the paths to and from the tile pins as
