@@ -56,7 +56,8 @@
       "+test=drains",
       "+test=maskrace",
       "+test=spacing",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=maskpair"
     ]
   },
   "spec": "doc/specification.rst",

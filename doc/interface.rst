@@ -152,6 +152,17 @@ Where requests meet
 mask word accepted in cycles up to *d* - 1, and with none accepted in cycle *d* or later. Both wavelets of
 one beat see the same mask state. This holds whether the delta's mask line is present or must be filled.
 
+**Mask words held behind a delta.** A mask word accepted in the same cycle as a delta beat, or later, is
+held until that beat is decided. Held words become visible in the order of acceptance, up to two in one
+cycle, and two that become visible together can both belong to one sample whose mask line is present.
+Each of them is seen by every delta accepted after it, whichever word it became visible with.
+
+**Mask write against a line fill of the same sample.** A delta whose sample's line is not present fills
+the line from the mask memory. The fill holds every word of the sample accepted before the delta,
+including a word that is still on its way to the memory. A word of the sample accepted in the delta's
+cycle or later is not seen by that delta, and is seen by every delta of the sample accepted after it,
+whether or not the line that the fill brought is still present.
+
 **Mask pointer write against mask beats.** Let a MASK_PTR write be accepted on gradient in, in cycle *t*.
 Mask beats accepted in cycles up to *t* + 2 use the old pointer. ``mask_ready`` is low in cycle *t* + 3 and
 stays low until the new pointer is loaded, and every mask beat accepted after that uses the new pointer.

@@ -1182,6 +1182,186 @@ module bdc_tb;
     end
   endtask
 
+  function automatic int pick_row_of_word(int word);
+    int row;
+
+    do row = pick_row(); while ((row % 4) != word);
+    return row;
+  endfunction
+
+  function automatic logic [15:0] nonzero_bf16();
+    logic [15:0] value;
+
+    do value = moderate_bf16(); while (value[14:0] == 15'h0);
+    return value;
+  endfunction
+
+  // mask words that wait behind undecided deltas are applied two a cycle, and a word whose sample is
+  // held in a line must reach that line whichever of the two it is
+  task automatic run_maskpair();
+    // rows that the stretch names
+    int rows [11] = '{18, 21, 32, 38, 60, 103, 111, 137, 179, 217, 224};
+
+    preload(32, 32, 50, 0);
+    foreach (rows[i]) push_weight_row(rows[i], 0);
+    wait_idle(20000);
+
+    pair_stretch();
+    for (int trial = 0; trial < 64; trial++) pair_trial(trial % 4, (trial / 4) % 4, (trial / 16) % 2, trial < 32);
+  endtask
+
+  // lines hold samples 4, 9, 10 and 19 and the pointer is at word 1 of sample 0. Beats at full rate
+  // with fills in slots 0, 2 and 3 keep the mask words waiting, until words 1 and 2 of sample 1 are
+  // applied in one cycle while line 1 holds sample 1
+  task automatic pair_stretch();
+    int beats [13][6] = '{
+      '{0, 0, 3, 18, 2, 217}, '{0, 0, 1, 18, 1, 21}, '{0, 0, 3, 111, 1, 60}, '{0, 1, 0, 18, 0, 0},
+      '{0, 0, 3, 32, 3, 18}, '{0, 0, 2, 38, 1, 21}, '{0, 0, 0, 32, 2, 137}, '{0, 1, 2, 111, 0, 0},
+      '{0, 0, 3, 18, 3, 60}, '{0, 0, 0, 103, 1, 21}, '{2, 0, 0, 224, 0, 217}, '{0, 0, 0, 111, 2, 179},
+      '{0, 0, 3, 60, 0, 21}};
+    int mask_gaps [7] = '{2, 2, 2, 1, 1, 0, 1};
+    int mask_offsets [7] = '{2, 5, 8, 10, 12, 13, 15};
+    int held [4] = '{4, 9, 10, 19};
+    logic [31:0] first;
+    logic [63:0] data;
+    longint start;
+    int mask_left;
+    int taken;
+
+    foreach (held[i]) push_gin(single_beat(wavelet(held[i], pick_row(), moderate_bf16())), 0);
+    foreach (held[i]) push_gin(end_beat(held[i]), 0);
+    push_pointer(1, 0);
+    wait_idle(2000);
+    settle(8);
+
+    // words 1 and 2 of sample 1 are inverted, so that every bit of both shows
+    for (int pointer = 1; pointer < 8; pointer++) begin
+      data = mask_pattern(50);
+      if ((pointer == 5) || (pointer == 6)) data = ~model.mask_word[1][pointer % 4];
+      push_mask(data, mask_gaps[pointer - 1]);
+    end
+    foreach (beats[i]) begin
+      first = wavelet(beats[i][2], beats[i][3], moderate_bf16());
+      if (beats[i][1] == 1) push_gin(single_beat(first), beats[i][0]);
+      else push_gin(pair_beat(first, wavelet(beats[i][4], beats[i][5], moderate_bf16())), beats[i][0]);
+    end
+
+    // word lookups through both words of sample 1
+    for (int i = 0; i < 4; i++) begin
+      push_gin(single_beat(wavelet(1, pick_row_of_word(2), nonzero_bf16())), 0);
+      push_gin(single_beat(wavelet(1, pick_row_of_word(1), nonzero_bf16())), 0);
+    end
+    for (int s = 0; s < 4; s++) push_gin(end_beat(s), 0);
+
+    start = cycle + 1;
+    mask_left = mask_queue.size();
+    taken = 0;
+    for (int i = 0; i < 20; i++) begin
+      tick();
+      if (mask_queue.size() < mask_left) begin
+        if ((taken < 7) && (mask_accept_cycle != start + mask_offsets[taken])) begin
+          fail($sformatf("pair stretch: mask word %0d accepted at offset %0d, expected %0d", taken, mask_accept_cycle - start, mask_offsets[taken]));
+        end
+        taken++;
+      end
+      mask_left = mask_queue.size();
+    end
+    wait_idle(2000);
+  endtask
+
+  // a stall beat of one or two fills in the slot opposite, accepted with the first of a run of mask
+  // words. Each of the following beats, deltas through the target word, lets one waiting word go;
+  // the words behind them go in pairs, so the target is the first or second word of a pair
+  task automatic pair_trial(int slot, int word, int position, bit always_hit);
+    int sample;
+    int target;
+    int partner;
+    int partner_sample;
+    int first;
+    int count;
+    int following;
+    int stall_sample;
+    int pointer;
+    bit hit;
+    logic [63:0] written [2];
+    logic [63:0] data;
+    logic [31:0] stall;
+    longint gin_cycles [$];
+    longint mask_cycles [$];
+    int gin_left;
+    int mask_left;
+
+    sample = 4 * (1 + below(6)) + slot;
+    target = 4 * sample + word;
+    partner = position ? target - 1 : target + 1;
+    partner_sample = partner / 4;
+    following = below(3);
+    first = target - following - position;
+    count = following + 2 + below(3);
+    hit = always_hit || chance(50);
+    stall_sample = 4 * below(8) + (slot + 2) % 4;
+
+    // the target's line holds its sample or another of its slot, the partner's line its own
+    push_gin(single_beat(wavelet(hit ? sample : (sample + 4) % 32, pick_row(), moderate_bf16())), 0);
+    if (partner_sample != sample) push_gin(single_beat(wavelet(partner_sample, pick_row(), moderate_bf16())), 0);
+    push_gin(single_beat(wavelet((stall_sample + 8) % 32, pick_row(), moderate_bf16())), 0);
+    push_gin(end_beat(hit ? sample : (sample + 4) % 32), 0);
+    if (partner_sample != sample) push_gin(end_beat(partner_sample), 0);
+    push_gin(end_beat((stall_sample + 8) % 32), 0);
+    push_pointer(first, 0);
+    wait_idle(2000);
+    settle(8);
+
+    // target and partner inverted, the other words random
+    for (int i = 0; i < count; i++) begin
+      pointer = first + i;
+      data = mask_pattern(50);
+      if (pointer == target) data = ~model.mask_word[target / 4][target % 4];
+      if (pointer == partner) data = ~model.mask_word[partner / 4][partner % 4];
+      if (pointer == target) written[0] = data;
+      if (pointer == partner) written[1] = data;
+      push_mask(data, 0);
+    end
+    stall = wavelet(stall_sample, pick_row(), moderate_bf16());
+    if (chance(50)) push_gin(single_beat(stall), 0);
+    else push_gin(pair_beat(stall, wavelet((stall_sample + 4) % 32, pick_row(), moderate_bf16())), 0);
+    for (int i = 0; i < following; i++) push_gin(single_beat(wavelet(sample, pick_row_of_word(word), nonzero_bf16())), 0);
+
+    // after every word: lookups through both words
+    for (int i = 0; i < 3; i++) begin
+      push_gin(single_beat(wavelet(sample, pick_row_of_word(word), nonzero_bf16())), (i == 0) ? count : 0);
+      push_gin(single_beat(wavelet(partner_sample, pick_row_of_word(partner % 4), nonzero_bf16())), 0);
+    end
+    push_gin(end_beat(sample), 0);
+    if (partner_sample != sample) push_gin(end_beat(partner_sample), 0);
+    push_gin(end_beat(stall_sample), 0);
+
+    // stall and following beats in consecutive cycles, the words from the stall's cycle on
+    gin_left = gin_queue.size();
+    mask_left = mask_queue.size();
+    for (int i = 0; i < count + 4; i++) begin
+      tick();
+      if (gin_queue.size() < gin_left) gin_cycles.push_back(gin_accept_cycle);
+      if (mask_queue.size() < mask_left) mask_cycles.push_back(mask_accept_cycle);
+      gin_left = gin_queue.size();
+      mask_left = mask_queue.size();
+    end
+    if ((mask_cycles.size() != count) || (gin_cycles.size() < following + 1)) begin
+      fail($sformatf("pair trial: %0d of %0d words and %0d of %0d beats accepted in time", mask_cycles.size(), count, gin_cycles.size(), following + 1));
+    end else begin
+      for (int i = 0; i < count; i++) begin
+        if (mask_cycles[i] != gin_cycles[0] + i) fail($sformatf("pair trial: word %0d accepted %0d cycles after the stall beat", i, mask_cycles[i] - gin_cycles[0]));
+      end
+      for (int i = 1; i <= following; i++) begin
+        if (gin_cycles[i] != gin_cycles[0] + i) fail($sformatf("pair trial: following beat %0d accepted %0d cycles after the stall beat", i, gin_cycles[i] - gin_cycles[0]));
+      end
+    end
+    wait_idle(2000);
+    if ((model.mask_word[target / 4][target % 4] !== written[0]) || (model.mask_word[partner / 4][partner % 4] !== written[1])) begin
+      fail("pair trial: mask words not written at the pointer");
+    end
+  endtask
+
   // same-slot survivors issued three cycles apart
   task automatic run_spacing();
     preload(16, 16, 100, 0);
@@ -1312,6 +1492,7 @@ module bdc_tb;
       "maskrace", "visibility": run_visibility();
       "spacing": run_spacing();
       "backpressure": run_backpressure();
+      "maskpair": run_maskpair();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(20000);
