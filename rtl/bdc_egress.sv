@@ -154,10 +154,11 @@ module bdc_egress
       .clk_gated   (clk_beat)
     );
 
+    // the gate opens only for a free chain or a shift
     always_ff @(posedge clk_beat) begin
       if (load_beat) begin
         data <= drain_row[128*j +: 128];
-      end else if (shift) begin
+      end else begin
         data <= chain[(j + 1) % BEATS];
       end
     end
