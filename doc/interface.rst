@@ -192,8 +192,9 @@ pattern of ``gout_ready``.
 Reset
 -----
 
-``rst_n`` is synchronous and active low. Let cycle *r* be the first cycle in which ``rst_n`` is low, and
-cycle *u* the first in which it is high again.
+``rst_n`` is synchronous and active low. Let cycle *r* be the first cycle in which ``rst_n`` is low,
+cycle *u* the first in which it is high again, and cycle *b* the first after *u* in which ``gout_valid``
+is high.
 
 ==========================================  ====================================================
 Event                                       Cycle
@@ -202,13 +203,19 @@ Event                                       Cycle
 ``gout_valid`` low                          from *r* + 2
 Transfers lost with the state               those accepted in cycles *r* and *r* + 1
 ``gin_ready``, ``mask_ready`` high again    *u* + 4
+``gout_data`` 0                             *b* - 6 to *b* - 1
 ==========================================  ====================================================
 
 ``rst_n`` must stay low for at least 4 cycles. Reset clears the slot queues, the drain order, the drain
-credits, the mask lines and the mask write buffer, the mask write pointer, the staging register, the egress
-and the gradient-out register, and leaves every accumulator empty (+0). It leaves the contents of the mask
-and weight memories as they are, but a mask word still in the write buffer, or a configuration beat still
-waiting at the ingress, when the reset takes effect is lost. In scan shift ``rst_n`` is held high.
+credits, the mask lines and the mask write buffer, the mask write pointer, the staging register, the tiles'
+drain registers and the egress control with ``gout_valid``, and leaves every accumulator empty (+0). It
+leaves the contents of the mask and weight memories as they are, but a mask word still in the write buffer,
+or a configuration beat still waiting at the ingress, when the reset takes effect is lost. In scan shift
+``rst_n`` is held high.
+
+``gout_data`` is not cleared. It holds a beat from before the reset, or any value after power-up, until the
+first drain after the reset is issued. From then on the egress takes the cleared drain registers, so
+``gout_data`` is 0 in the cycles before that drain's first beat that the table gives.
 
 Scan
 ----

@@ -14,6 +14,9 @@ module bdc_tb;
   // line miss (1), two issue holds (3 each) before the marker, minus the one cycle the marker trails
   localparam longint LATENCY_END_AFTER_OPENING_PAIR = 18;
 
+  // gout_data is 0 in this many cycles before the first gout beat after a reset
+  localparam int RESET_ZERO_CYCLES = 6;
+
   // writes accepted this close before a reset are taken as lost
   localparam longint MASK_LOSS_WINDOW = 32;
   localparam longint WEIGHT_LOSS_WINDOW = 256;
@@ -87,6 +90,10 @@ module bdc_tb;
   bit in_reset;
   longint reset_start;
   longint reset_release;
+  bit first_beat_due;
+  int zero_cycles;
+  logic [127:0] stale_data;
+  int first_beats_checked;
 
   // observations
   longint pointer_checks [$];
@@ -431,6 +438,27 @@ module bdc_tb;
       end
       if ((drain_beat == 0) && (end_cycles.size() > 0)) latencies.push_back(cycle - end_cycles.pop_front());
       drain_beat = (drain_beat + 1) % LANES;
+    end
+
+    // gout_data before the first beat after a reset
+    if (in_reset) begin
+      first_beat_due = 1;
+      zero_cycles = 0;
+      stale_data = 'x;
+    end else if (first_beat_due && (gout_valid === 1'b1)) begin
+      if (zero_cycles < RESET_ZERO_CYCLES) begin
+        fail($sformatf("first gout beat after reset (u %0d): gout_data 0 in only %0d cycles before it, expected %0d, was %h",
+                       reset_release, zero_cycles, RESET_ZERO_CYCLES, stale_data));
+      end
+      first_beat_due = 0;
+      first_beats_checked++;
+    end else if (first_beat_due) begin
+      if (gout_data === '0) begin
+        zero_cycles++;
+      end else begin
+        zero_cycles = 0;
+        stale_data = gout_data;
+      end
     end
 
     // state is lost at the end of r+1
@@ -926,6 +954,9 @@ module bdc_tb;
         wait_idle(5000);
       end
     end
+
+    // the first beat after each of the seven resets
+    if (first_beats_checked != 7) fail($sformatf("gout_data checked before %0d first beats after reset, expected 7", first_beats_checked));
   endtask
 
   // words that a reset may have lost are written again before use
@@ -1439,6 +1470,10 @@ module bdc_tb;
     in_reset = 0;
     reset_start = -1;
     reset_release = -1;
+    first_beat_due = 0;
+    zero_cycles = 0;
+    stale_data = 'x;
+    first_beats_checked = 0;
     drain_beat = 0;
     gin_accept_cycle = -1;
     mask_accept_cycle = -1;
