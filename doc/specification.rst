@@ -95,8 +95,8 @@ to BF16 (bdc_bf16_round), loads the tile's drain register and sets the empty bit
 **Egress (bdc_egress).** Loads the drain registers into a chain of ``LANES`` beats that runs west along
 the band and shifts one beat a cycle towards the gout register at the west edge. ``gout_ready`` is
 registered at its pin, the gout register has a two-entry skid buffer, and the registered copy stops the
-chain. While the chain is free its beat registers take the drain registers in every cycle, and tile 0's
-``drain_valid`` starts it. A tile's drain register holds a drain until the chain has taken it (the
+chain. While the chain is free and a drain is pending or outstanding, its beat registers take the drain
+registers in every cycle, and tile 0's ``drain_valid`` starts it. A tile's drain register holds a drain until the chain has taken it (the
 credits above), so the valid reaches only the chain control and not the selects of 1,152 beat
 registers, which it could not reach in time from the far tiles.
 

@@ -132,10 +132,11 @@ module bdc_egress
   end
 
   // chain of beats, beat j is neurons 8j to 8j+7, beat 0 nearest the pin.
-  // A free chain takes the drain registers in every cycle, so drain_valid
-  // reaches only the chain control and not the selects of the beat registers,
-  // which it could not reach in time from the far tiles. The tiles' drain
-  // registers hold a drain until it is taken, and a free chain is never read
+  // While a drain is pending or outstanding, a free chain takes the drain
+  // registers in every cycle, so drain_valid reaches only the chain control and
+  // not the selects of the beat registers, which it could not reach in time
+  // from the far tiles. The tiles' drain registers hold a drain until it is
+  // taken, and a free chain is never read
   logic [127:0] chain [BEATS];
 
   assign push_data = chain[0];
