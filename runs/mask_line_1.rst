@@ -171,9 +171,14 @@ tile 95, 108  product gate open on drains (two       power only: the product reg
                                                      and 114)
 ============  =====================================  ===========================================  ==================================
 
-None of them can be seen by a test of the ports as the interface defines them. Tile 94 could be,
+None of them can be seen by a test of the ports as the interface defined them then. Tile 94 could be,
 but only if ``gout_data`` were given a value in cycles where ``gout_valid`` is low, which the
-interface leaves open.
+interface left open. Two of the readings have since changed: the interface now gives ``gout_data`` a
+value before the first beat after a reset and the reset check catches tile 94 (`gout_reset_1`_),
+and since 60c5251 a beat register whose gate is held open shifts, so top 94 is no longer power only
+and the drains run catches it.
+
+.. _gout_reset_1: gout_reset_1.rst
 
 Not checked
 -----------

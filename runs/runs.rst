@@ -42,6 +42,8 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `signoff_3`_                  sign-off      +38.4      0.0         +7.1 FF    n/a         0      all four PASS
 `release_1_1`_                sign-off      +38.4      0.0         +7.1 FF    n/a         0      all four PASS at release
 `tile_budgets_1`_             route         +23.7      0.0         +9.7 FF    n/a         0      tile pins in budget, both tops
+`mask_line_1`_                bench         n/a        n/a         n/a        n/a         n/a    top mutants 29 of 30 caught
+`gout_reset_1`_               bench         n/a        n/a         n/a        n/a         n/a    tile control mutants 18 of 20
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -75,3 +77,5 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _signoff_3: signoff_3.rst
 .. _release_1_1: release_1_1.rst
 .. _tile_budgets_1: tile_budgets_1.rst
+.. _mask_line_1: mask_line_1.rst
+.. _gout_reset_1: gout_reset_1.rst
