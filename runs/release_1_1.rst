@@ -11,7 +11,8 @@ model are those of release 1.0.
 The rebuild gave the same layouts as `signoff_3`_: the routed netlists, DEF and SPEF files of both levels
 and of both recoveries are byte for byte those of the signoff_3 build, and so are the feed points
 of the drop check (``signoff/bdc_top.power.toml`` came out unchanged). The picture of the routed
-top, ``doc/img/bdc_top_goal_routed.png``, was drawn from that database. The run's steps::
+top, ``doc/img/bdc_top_goal_routed.png``, was drawn from that database (since replaced by the top of
+`signoff_4`). The run's steps::
 
     tile_layout            pass      70 s  build/bdc_tile/final.gds: 197 cells, top bdc_tile, dbu 0.00025 um
     tile_views             pass      13 s

@@ -44,6 +44,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `tile_budgets_1`_             route         +23.7      0.0         +9.7 FF    n/a         0      tile pins in budget, both tops
 `mask_line_1`_                bench         n/a        n/a         n/a        n/a         n/a    top mutants 29 of 30 caught
 `gout_reset_1`_               bench         n/a        n/a         n/a        n/a         n/a    tile control mutants 18 of 20
+`signoff_4`_                  sign-off      +30.4      0.0         +11.7 FF   n/a         0      all four PASS, tile pins in budget
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -79,3 +80,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _tile_budgets_1: tile_budgets_1.rst
 .. _mask_line_1: mask_line_1.rst
 .. _gout_reset_1: gout_reset_1.rst
+.. _signoff_4: signoff_4.rst

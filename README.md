@@ -14,19 +14,57 @@ The specification is [doc/specification.rst](doc/specification.rst), the port an
 [doc/interface.rst](doc/interface.rst), and the review of the plan [doc/design_review.rst](doc/design_review.rst).
 Runs that decided something are recorded in [runs/](runs/runs.rst).
 
+## Since release 1.1
+
+Work towards release 1.2 has changed the design, and `make signoff` signed the result off from a
+clean clone at 60c5251 (run `signoff_4`, [runs/signoff_4.rst](runs/signoff_4.rst)): all 36 steps
+passed and all four configurations give SIGNOFF PASS. Release 1.2 is not yet made (see Open).
+
+- Tile port budgets that the top keeps (`tile_budgets_1`, [runs/tile_budgets_1.rst](runs/tile_budgets_1.rst)).
+  Each tile port has its own budget, the top's routed share at SS with 60 ps of margin and never
+  under 40% of the period, derived in the specification's timing section. The top's layout reads
+  budget views, the tile's views with each port arc moved onto its budget, so it closes against the
+  budgets, and its leakage recovery keeps the paths to and from the tile pins. `make tile-budgets`
+  checks every tile pin in both modes at SS and FF and fails on a pin outside its budget. It runs in
+  CI and in `make signoff` on the closed and the recovered top.
+- The egress (876d9f2, 60c5251). Tile 0's `drain_valid` now starts the chain, and the beat registers
+  of a free chain take the drain registers while a drain is pending or outstanding. No valid has to
+  reach 1,152 selects, which the top needed 202 ps before the tile's budget allowed. Nothing changes
+  at the ports.
+- The bench (e794acd, 458dab8). A twelfth run, `maskpair`, applies two mask words in one cycle to a
+  line that holds their sample, and catches the top's mutant 0 ([runs/mask_line_1.rst](runs/mask_line_1.rst)).
+  Every run now checks `gout_data` after a reset, which the interface now defines in the six cycles
+  before the first beat, and this catches the tile's mutant 94 ([runs/gout_reset_1.rst](runs/gout_reset_1.rst)).
+
+Figures of `signoff_4` at 60c5251. The reset check of 458dab8 came after it.
+
+| Target (specification) | Limit | Measured |
+|---|---|---|
+| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +30.1 ps at SS, hold +9.3 ps at FF; top: setup +30.4 ps, hold +11.7 ps (sign-off, both modes); flat: setup +15.4 ps at SS, hold +9.7 ps at FF |
+| Tile pins against the tile's budgets | every pin within its budget | least headroom 42.4 ps at SS and 23.5 ps at FF, closed and recovered top |
+| Insertion delay and skew across the block | 640 ps, 120 ps | 271.3 to 408.0 ps, 93.4 ps at SS (52.7 ps at FF) |
+| Top registers against their mean arrival | 44.6 ps | 38.3 ps |
+| Static drop per rail | 1% tile, 2% top | tile 0.20%; top VDD 1.59%, VSS 1.50% |
+| SLVT at closure | at most 28% a level | tile 9.2%, top 1.1% |
+| Leakage ECO | at least 35% RVT, at most 28% SLVT, timing met | tile 79.0% RVT, 2.8% SLVT, 23.20 to 10.72 uW; top's cells 94.7% RVT, 0.3% SLVT, 27.66 to 21.13 uW; setup +10.0 and +11.5 ps at SS, hold +9.3 and +11.7 ps at FF; flat +0.6 ps and +9.7 ps |
+| Coverage and mutants | 100% line and branch; bars of the sign-off | 100% at both levels; top 29 of 30 and 18 of 20 caught, tile 28 of 30 and 17 of 20 |
+| Sign-off, both levels and recoveries | SIGNOFF PASS | all four SIGNOFF PASS |
+
+The outline, utilization, chains and issue rate are those of release 1.1.
+
 ## Release 1.1
 
 Release 1.1 is the design and flow of commit 92a67cf. `make signoff` rebuilt it from a clean clone
 and `signoff run --release` then judged the four configurations on that build (run `release_1_1`,
 [runs/release_1_1.rst](runs/release_1_1.rst)). **The tile and the top are signed off**: all four
-configurations give SIGNOFF PASS under the release bars. Commits after 92a67cf change only
-documents and recorded figures.
+configurations give SIGNOFF PASS under the release bars. The commits up to f2559a1 changed only
+documents and recorded figures; later ones change the design (above).
 
 Since release 1.0 the top meets its die-area goal: 302.9 x 202.0 um (61,182 um2 against 61,600 um2),
 down from 330.5 x 220.3 um (72,811 um2). The tiles stop at M5, so the top's east-west wires cross them
 on M6, and at 78% a tile is 73.0 x 44.0 um. The weight banks stand together at the east end of both
 memory rows, and the front end takes a room between the mask banks at their west end, beside the
-router pins. The picture above is this top, routed. The traffic over its north-south cuts, the
+router pins. The picture above is the same outline as routed in `signoff_4`. The traffic over its north-south cuts, the
 floorplans tried and the review of the new floorplan are in [runs/traffic_1.rst](runs/traffic_1.rst),
 [runs/floorplan_goal_2.rst](runs/floorplan_goal_2.rst) and the design review (rows R15 to R23).
 The RTL is that of the freeze (faf8d76), and the testbench and model those of release 1.0.
@@ -66,28 +104,30 @@ its figures.
 ## Status
 
 Closed: the specification and its review, the reference model, the RTL of every unit at full size
-with all 22 macros (frozen at faf8d76), the testbench (eleven runs, 100% line and branch coverage
-at both levels with no exclusion, mutants caught above the bars), full scan with the project's
-shift simulation of every chain, clock trees at both levels with the project's flat clock report,
-routing and GDS at both levels at 892.8 ps, the static drop on both rails, flat timing, the leakage
-recovery of both levels with its own sign-off configurations, the tile's recovered views and the
-block's timing models with their clock insertion, the hand-off (`make handoff`, with
-[doc/integration.rst](doc/integration.rst) for the integration team), release 1.0 from one clean
-rebuild, the top at its goal outline, and release 1.1, in which all four configurations give
-SIGNOFF PASS under the release bars (`release_1_1`). Every make rule of the layout, the tile's views and the recovery now reruns
-on a change of its inputs' content, not of their dates.
+with all 22 macros (frozen at faf8d76, changed since only in the egress, 876d9f2 and 60c5251), the
+testbench (twelve runs, 100% line and branch coverage at both levels with no exclusion, mutants
+caught above the bars), full scan with the project's shift simulation of every chain, clock trees at
+both levels with the project's flat clock report, routing and GDS at both levels at 892.8 ps, the
+static drop on both rails, flat timing, the leakage recovery of both levels with its own sign-off
+configurations, the tile's recovered views and the block's timing models with their clock insertion,
+the hand-off (`make handoff`, with [doc/integration.rst](doc/integration.rst) for the integration
+team), release 1.0 from one clean rebuild, the top at its goal outline, release 1.1, in which all
+four configurations give SIGNOFF PASS under the release bars (`release_1_1`), and per-port tile
+budgets that the top keeps, checked on every pin, with the design signed off again (`signoff_4`).
+Every make rule of the layout, the tile's views and the recovery reruns on a change of its inputs'
+content, not of their dates. `signoff/pending` is empty.
 
 Open:
-- A gap in the bench (`bdc_top.bench_mask_line` in `signoff/pending`): mutant 0 of the top's draw,
-  which loses a mask word applied to a line of the mask unit that already holds its sample,
-  survives; most likely no test applies two such words in one cycle. The testbench is locked for
-  the area work, so its test comes after release 1.1. The other nine survivors of both levels read
-  as equivalent or as power only (`release_1_0`). The sign-off's mutant check passes at both
-  levels, since the survivors stay within its bars, so this gap does not stop the release.
-- The tiles' port budgets (`bdc_top.tile_budgets` in `signoff/pending`): with the weight banks at
-  the east end, the feed weights of tiles 1, 4, 5 and 6 reach the tiles up to 80.6 ps after their
-  budget, and the egress needs `drain_valid` up to 202 ps before the tiles may deliver it
-  (`make tile-budgets`). Flat timing closes these paths, and release 1.0 broke the same budgets.
+- Release 1.2: one `make signoff` from a clean checkout of the commit that holds the reset check
+  (458dab8 or later), `signoff run --release` on all four configurations, the hand-off rebuilt, and
+  the integration notes (tile budgets, port budgets, clock figures) and the threshold and leakage
+  notes brought to it. The integration notes, the threshold and leakage notes and the hand-off they
+  describe are still those of release 1.1.
+- The recovered levels keep only +0.6 ps of setup in flat timing (`signoff_4`), against +4.4 ps in
+  release 1.1, because each level's recovery spends its slack down to 5 ps against its own views.
+- Bench survivors that no test of the ports can see: top 2, 97 and 100 and tile 11, 19, 95 and 108,
+  each read as equivalent or as power only in [runs/mask_line_1.rst](runs/mask_line_1.rst); top 2 by
+  a proof, the others by reading.
 
 ## Building and testing
 
@@ -96,14 +136,14 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 size through detailed routing and GDS at both levels, equivalence of each routed netlist to the RTL, the
 routed check (router violations, wiring faults and slack against `signoff/pending`), the sign-off
 command's early constraint check on each placed layout, the floorplan and scan check, the scan shift and
-reset simulations, and a bad input for each of the project's own checks that needs no recovery
-database, and ends with a count of passed and failed steps. The bad inputs of the recovery's timing
+reset simulations, the tile budget check on the routed top, and a bad input for each of the project's
+own checks that needs no recovery database, and ends with a count of passed and failed steps. The bad inputs of the recovery's timing
 check and of the hand-off's constraints need the recovery databases and run in `make signoff`.
 
 | target | what it builds |
 |---|---|
 | `make LEVEL=bdc_tile place` | tile synthesis, floorplan with scan flops and power grid, placement with chains stitched |
-| `make views` | the tile's abstract and its SS, TT and FF timing views |
+| `make views` | the tile's abstract, its SS, TT and FF timing views, and the SS and FF budget views that the top's layout reads |
 | `make LEVEL=bdc_top place` | the top, with the tile as a hardened block |
 | `make LEVEL=<level> cts`, `final`, `gds` | clock tree, routing to the final database, GDS |
 | `make LEVEL=<level> check-routed` | router violations, wiring faults and slack against the pending list |
@@ -116,9 +156,10 @@ check and of the hand-off's constraints need the recovery databases and run in `
 | `make vt-leakage`, `make check-views` | threshold mix and TT leakage of each level, the tile views' clock insertion |
 | `make LEVEL=<level> eco`, `make eco-views` | the leakage recovery on a closed level's routed database, its layout and the tile's views from it |
 | `make LEVEL=<level> eco-timing`, `eco-vt-leakage` | both modes at every corner, and the threshold mix and TT leakage, before and after the recovery |
-| `make tile-budgets` | the top's arrival at each tile pin against the tile's port budgets, a report |
+| `make tile-budgets` | every tile pin of the routed top against the tile's own port budgets, both modes at SS and FF; fails on a pin outside its budget (`BUDGET_TOP`, `BUDGET_VIEWS` name a recovered top and its tile views) |
+| `make tile-budgets-fault` | the same check with the tightest pin's budget cut by the largest headroom found, which must fail on that pin |
 | `make handoff` | the block's GDS, abstract, timing models, netlists, SPEF and constraints with a checksum manifest, from the recovery databases |
-| `make signoff` | both levels from the RTL to GDS and through the leakage recovery, the four sign-off runs (recorded in `runs/signoff.csv`), the project's checks of the closed levels and the timing, threshold, flat timing, clock and view checks of the recovered ones, the hand-off, and the bad inputs of the recovery's timing check and of the hand-off's constraints, with one summary line a step |
+| `make signoff` | both levels from the RTL to GDS and through the leakage recovery, the four sign-off runs (recorded in `runs/signoff.csv`), the project's checks of the closed levels and the timing, threshold, flat timing, clock, view and tile budget checks of the recovered ones, the hand-off, and the bad inputs of the recovery's timing check, of the tile budget check and of the hand-off's constraints, with one summary line a step |
 
 `build/` may be a link to a cache folder. A layout stage, a view of the tile and a stage of the
 recovery rerun when the content of their inputs or the thread count changes, not their dates, and
