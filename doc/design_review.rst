@@ -122,11 +122,13 @@ second floorplan record), worked on its routed database.
        allows. Release 1.0 broke the same budgets (tile 4's feed 100 ps late).
      - high
      - Fences for the feed registers above their tiles were tried and dropped, since the placer then
-       kept every other cell out of the band. After R17 and R18 the feeds of tiles 1, 4, 5 and 6
-       arrive 1 to 72 ps late, ``scan_en`` reaches tile 1 25 ps late, and ``drain_valid`` is needed
-       38 to 229 ps early. The paths close flat, and the item stays open.
-     - The tile pin report ``make tile-budgets``, flat timing across both levels, and the pending
-       row ``bdc_top.tile_budgets``.
+       kept every other cell out of the band. Each tile port now has its own budget from the routed
+       top's shares with 60 ps of margin, the top is laid out against budget views of the tile, its
+       recovery keeps the tile pin paths, and ``drain_valid`` only starts the egress chain. Every
+       tile pin is within its budget on the closed and the recovered top (least headroom 42.4 ps at
+       SS, 23.5 ps at FF). Closed.
+     - The tile budget check ``make tile-budgets`` in CI and ``make signoff``, with its bad input
+       (`tile_budgets_1`, `signoff_4`).
    * - R16
      - Setup at SS was +2.4 ps with 333 endpoints under 30 ps, led by ``u_tile_3/drain_valid`` into
        the load enable of egress beat 4, which tiles 3 and 4 load from opposite corners. The leakage
