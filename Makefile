@@ -184,7 +184,7 @@ check-routed-fault:
 
 # the pictures of the routed levels in doc/img, from the flow's own pictures
 readme-picture: build/bdc_top/reports/final.png build/bdc_tile/reports/final.png
-	convert build/bdc_top/reports/final.png -resize 640x -colors 64 PNG8:doc/img/bdc_top_routed.png
+	convert build/bdc_top/reports/final.png -resize 640x -colors 64 PNG8:doc/img/bdc_top_goal_routed.png
 	convert build/bdc_tile/reports/final.png -resize 640x -colors 64 PNG8:doc/img/bdc_tile_routed.png
 
 # own checks of the routed levels, flat where the block is timed whole
