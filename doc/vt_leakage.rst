@@ -53,13 +53,27 @@ layouts five cells on four port paths ended lower (two RVT to LVT, three LVT to 
 worst port path reads +15.3 ps in the ECO's timing. The tile's port paths keep over 60 ps, so the
 tile needs no margin beyond the 5 ps of every other pin.
 
+Tile pin paths of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's port budgets are taken from the top's shares at its pins on the closed top (Runner-BDC
+specification, Timing budgets), so the top's ECO keeps the paths to and from the tile pins as they
+closed (``eco_held_pins`` in ``flow/eco/bdc_top.tcl``): every pin in the fan-in of a tile input or
+the fan-out of a tile output, clock pins left out, may lose no setup at all, and the cells on them
+keep their threshold. Without this, the recovery of release 1.1's top, which spent slack that the
+budgets do not see, made ``drain_valid`` due 50 ps sooner and ``scan_en`` 41 ps later, and left 23
+tile pins outside their budgets (run ``tile_budgets_1``). In ``release_1_2`` 16,188 pins were held
+and 473 cells on them kept their threshold, and ``make tile-budgets`` found every tile pin of the
+recovered top within its budget, with the same least headroom as on the closed top (42.4 ps at SS
+and 23.5 ps at FF).
+
 Figures
 -------
 
-These figures come from run ``release_1_1``: ``make signoff`` from a clean clone at commit 92a67cf,
+These figures come from run ``release_1_2``: ``make signoff`` from a clean clone at commit 7480347,
 which built the closed levels at the goal outline (302.9 x 202.0 um) and ran the ECO of each on
 them. The port-path figures above come from the earlier layouts of faf8d76, on which the margin
-was derived. Release 1.0's figures are in its run record.
+was derived. The figures of releases 1.0 and 1.1 are in their run records.
 
 Cells by threshold
 ~~~~~~~~~~~~~~~~~~
@@ -79,35 +93,36 @@ the tile, 1,644 in the top) exist in RVT alone and are left out, and so are the 
      - SLVT
    * - ``bdc_tile``
      - closed
-     - 16,834
-     - 10,078 (59.9%)
-     - 5,310 (31.5%)
-     - 1,446 (8.6%)
+     - 16,719
+     - 10,142 (60.7%)
+     - 5,033 (30.1%)
+     - 1,544 (9.2%)
    * - ``bdc_tile``
      - ECO
-     - 16,834
-     - 13,441 (79.8%)
-     - 3,057 (18.2%)
-     - 336 (2.0%)
+     - 16,719
+     - 13,210 (79.0%)
+     - 3,045 (18.2%)
+     - 464 (2.8%)
    * - ``bdc_top``
      - closed
-     - 44,499
-     - 39,918 (89.7%)
-     - 3,440 (7.7%)
-     - 1,141 (2.6%)
+     - 42,455
+     - 37,897 (89.3%)
+     - 4,105 (9.7%)
+     - 453 (1.1%)
    * - ``bdc_top``
      - ECO
-     - 44,499
-     - 43,030 (96.7%)
-     - 1,325 (3.0%)
-     - 144 (0.3%)
+     - 42,455
+     - 40,185 (94.7%)
+     - 2,143 (5.0%)
+     - 127 (0.3%)
 
-Both levels meet the targets of at least 35% RVT and at most 28% SLVT. The tile moved 4,141 cells
-up (778 SLVT to LVT, 332 SLVT to RVT, 3,031 LVT to RVT), took none back and kept 143 clock cells.
-The top moved 3,377 cells up (265 SLVT to LVT, 732 SLVT to RVT, 2,380 LVT to RVT) and kept 763
-clock and trunk cells. It lowered none, since every port path of the closed top already kept the
-15 ps (its setup was +32.7 ps at SS in the flow's timing). At release 1.0 the top had moved 5,449
-cells from a closed mix of 82.3% RVT, and the tile 4,576 from 56.0%.
+Both levels meet the targets of at least 35% RVT and at most 28% SLVT. The tile moved 3,904 cells
+up (836 SLVT to LVT, 244 SLVT to RVT, 2,824 LVT to RVT), took none back and kept 129 clock cells.
+The top moved 2,497 cells up (209 SLVT to LVT, 117 SLVT to RVT, 2,171 LVT to RVT), kept 1,042
+clock and trunk cells and the 473 cells on the held tile pin paths (above), and took none back. It
+lowered none, since every port path of the closed top already kept the 15 ps (its setup was
++15.4 ps at SS in the ECO's timing). At release 1.1 the top had moved 3,377 cells and the tile
+4,141.
 
 Leakage at TT
 ~~~~~~~~~~~~~
@@ -126,32 +141,32 @@ views as the power report's total, in uW.
      - Cells
    * - ``bdc_tile``
      - closed
-     - 1.263
-     - 5.433
-     - 16.926
-     - 23.62
+     - 1.299
+     - 4.960
+     - 16.940
+     - 23.20
    * - ``bdc_tile``
      - ECO
-     - 1.593
-     - 3.505
-     - 4.603
-     - 9.70
+     - 1.587
+     - 3.319
+     - 5.818
+     - 10.72
    * - ``bdc_top``
      - closed
-     - 5.154
-     - 8.004
-     - 21.382
-     - 34.54
+     - 5.022
+     - 9.171
+     - 13.461
+     - 27.66
    * - ``bdc_top``
      - ECO
-     - 5.657
-     - 4.119
-     - 11.576
-     - 21.35
+     - 5.341
+     - 6.505
+     - 9.281
+     - 21.13
 
-The top's figures are its own cells. Each tile copy adds its own 9.70 uW, so the block's cells
-leak 99.0 uW after the ECO against 223.5 uW before. The LVT and SLVT cells that remain still cost
-8.11 of the tile's 9.70 uW and 15.70 of the top's 21.35 uW. Of the top's 144 SLVT cells, 124 are
+The top's figures are its own cells. Each tile copy adds its own 10.72 uW, so the block's cells
+leak 106.9 uW after the ECO against 213.3 uW before. The LVT and SLVT cells that remain still cost
+9.14 of the tile's 10.72 uW and 15.79 of the top's 21.13 uW. Of the top's 127 SLVT cells, 101 are
 clock gates, which keep their threshold with the rest of the clock tree.
 
 The 22 memories leak 2,835.80 uW at TT, about eighty times the closed top's own cells, and the
@@ -178,36 +193,36 @@ shift-mode setup has over 2.4 ns at every corner.
      - Hold FF
    * - ``bdc_tile``
      - closed
-     - +32.2
-     - +23.0
-     - +227.0
-     - +13.2
-     - +288.6
-     - +7.5
+     - +30.1
+     - +27.4
+     - +194.1
+     - +16.0
+     - +241.0
+     - +9.3
    * - ``bdc_tile``
      - ECO
-     - +9.8
-     - +26.7
-     - +199.0
-     - +15.9
-     - +273.2
-     - +7.8
+     - +10.0
+     - +28.8
+     - +162.4
+     - +17.4
+     - +225.1
+     - +9.3
    * - ``bdc_top``
      - closed
-     - +38.4
-     - +21.3
-     - +173.1
-     - +12.7
-     - +227.4
-     - +7.1
+     - +30.4
+     - +34.5
+     - +194.3
+     - +19.9
+     - +263.8
+     - +11.7
    * - ``bdc_top``
      - ECO
-     - +13.8
-     - +21.3
-     - +163.2
-     - +12.7
-     - +229.1
-     - +7.1
+     - +11.5
+     - +35.9
+     - +171.6
+     - +19.9
+     - +249.0
+     - +11.7
 
 Flat timing of the top with its eight tiles, in functional mode, in ps:
 
@@ -222,21 +237,23 @@ Flat timing of the top with its eight tiles, in functional mode, in ps:
      - Hold FF
    * - closed
      - closed
-     - +24.8
-     - +23.4
-     - +221.6
-     - +7.8
+     - +15.4
+     - +27.7
+     - +256.1
+     - +9.7
    * - ECO
      - ECO
-     - +4.4
-     - +24.7
-     - +222.7
-     - +8.1
+     - +0.6
+     - +29.3
+     - +238.8
+     - +9.7
 
-Both worst flat setup paths lie inside a tile and end in a lane's adder: with both ECO levels
-(+4.4 ps) from ``read_select[0]`` of lane 7 in ``u_tile_2`` to ``s1_small[0]``, and with the closed
-pair (+24.8 ps) from ``s1_small[1]`` to ``s2_leading[0]`` of lane 6 in ``u_tile_6``. Hold at FF
-rises from the closed levels' +7.8 ps to +8.1 ps.
+With both ECO levels the worst flat setup path (+0.6 ps) lies inside a tile, from ``read_select[0]``
+of lane 0 in ``u_tile_5`` to ``s1_small[0]`` of its adder; with the closed pair (+15.4 ps) it is the
+top's, from the weight write register ``u_weights.g_column[0].wdata[26]`` to the memory
+``u_weights.g_bank[2]``. Each level's ECO spends its setup down to 5 ps against its own views, and
+the flat timing of a tile inside the top reads a few ps worse than the tile alone, so the two ECOs
+together leave +0.6 ps. Hold at FF is +9.7 ps in both.
 
 Sources
 -------
@@ -249,7 +266,7 @@ Sources
    * - cells and leakage by threshold
      - ``make eco-vt-leakage LEVEL=bdc_tile`` and ``LEVEL=bdc_top`` (``scripts/vt_leakage.tcl``)
    * - sign-off slack, closed and ECO
-     - run ``release_1_1``: the four sign-off runs of ``make signoff`` at commit 92a67cf
+     - run ``release_1_2``: the four sign-off runs of ``make signoff`` at commit 7480347
    * - flat timing and clock report
      - ``make flat-timing`` and ``make clock-report`` with ``TOP_DIR`` and ``TILE_DIR`` set to
        each pair of folders
@@ -282,6 +299,7 @@ the wires before the constraints, so that the port budgets count from the regist
 picks. Before f77a161 it read them after, picked a late register (452.8 ps against a mean of
 405.8 ps at SS) and read the top's ECO at -4.4 ps at an input port, and that miss did not fail the
 target, because a later row's status overwrote it. With the fix the top's ECO read +5.0 ps at SS
-(``release_1_0``), as it does again at the goal outline (``release_1_1``), and ``make eco-timing-fault`` shows a miss ahead of passing rows failing it. The top's sign-off reads
+(``release_1_0``), +5.0 ps again at the goal outline (``release_1_1``) and +5.1 ps in
+``release_1_2``, and ``make eco-timing-fault`` shows a miss ahead of passing rows failing it. The top's sign-off reads
 the tile's verdict from ``build/signoff/bdc_tile_eco/report.json`` (``tile_report`` under
 ``[vars]``).
