@@ -45,6 +45,7 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `mask_line_1`_                bench         n/a        n/a         n/a        n/a         n/a    top mutants 29 of 30 caught
 `gout_reset_1`_               bench         n/a        n/a         n/a        n/a         n/a    tile control mutants 18 of 20
 `signoff_4`_                  sign-off      +30.4      0.0         +11.7 FF   n/a         0      all four PASS, tile pins in budget
+`release_1_2`_                sign-off      +30.4      0.0         +11.7 FF   n/a         0      all four PASS at release
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -81,3 +82,4 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _mask_line_1: mask_line_1.rst
 .. _gout_reset_1: gout_reset_1.rst
 .. _signoff_4: signoff_4.rst
+.. _release_1_2: release_1_2.rst

@@ -14,11 +14,17 @@ The specification is [doc/specification.rst](doc/specification.rst), the port an
 [doc/interface.rst](doc/interface.rst), and the review of the plan [doc/design_review.rst](doc/design_review.rst).
 Runs that decided something are recorded in [runs/](runs/runs.rst).
 
-## Since release 1.1
+## Release 1.2
 
-Work towards release 1.2 has changed the design, and `make signoff` signed the result off from a
-clean clone at 60c5251 (run `signoff_4`, [runs/signoff_4.rst](runs/signoff_4.rst)): all 36 steps
-passed and all four configurations give SIGNOFF PASS. Release 1.2 is not yet made (see Open).
+Release 1.2 is the design and flow of commit 7480347. `make signoff` rebuilt it from a clean clone
+and `signoff run --release` then judged the four configurations on that build (run `release_1_2`,
+[runs/release_1_2.rst](runs/release_1_2.rst)). **The tile and the top are signed off**: all four
+configurations give SIGNOFF PASS under the release bars. Later commits change only documents,
+recorded figures and the rule that draws the pictures (7784b31). The hand-off is described in
+[doc/integration.rst](doc/integration.rst), and the threshold mix and leakage in
+[doc/vt_leakage.rst](doc/vt_leakage.rst).
+
+Since release 1.1:
 
 - Tile port budgets that the top keeps (`tile_budgets_1`, [runs/tile_budgets_1.rst](runs/tile_budgets_1.rst)).
   Each tile port has its own budget, the top's routed share at SS with 60 ps of margin and never
@@ -36,21 +42,30 @@ passed and all four configurations give SIGNOFF PASS. Release 1.2 is not yet mad
   Every run now checks `gout_data` after a reset, which the interface now defines in the six cycles
   before the first beat, and this catches the tile's mutant 94 ([runs/gout_reset_1.rst](runs/gout_reset_1.rst)).
 
-Figures of `signoff_4` at 60c5251. The reset check of 458dab8 came after it.
+The layouts of `release_1_2` are byte for byte those of `signoff_4` (60c5251), whose RTL differs
+only in a comment. Targets of the specification against the measured results of `release_1_2`,
+commit 7480347:
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +30.1 ps at SS, hold +9.3 ps at FF; top: setup +30.4 ps, hold +11.7 ps (sign-off, both modes); flat: setup +15.4 ps at SS, hold +9.7 ps at FF |
-| Tile pins against the tile's budgets | every pin within its budget | least headroom 42.4 ps at SS and 23.5 ps at FF, closed and recovered top |
-| Insertion delay and skew across the block | 640 ps, 120 ps | 271.3 to 408.0 ps, 93.4 ps at SS (52.7 ps at FF) |
-| Top registers against their mean arrival | 44.6 ps | 38.3 ps |
-| Static drop per rail | 1% tile, 2% top | tile 0.20%; top VDD 1.59%, VSS 1.50% |
+| Clock at SS (0.63 V, 100 C) | 892.8 ps | tile: setup +30.1 ps at SS, hold +9.3 ps at FF; top: setup +30.4 ps at SS, hold +11.7 ps at FF (sign-off, both modes); flat across the levels: setup +15.4 ps at SS, hold +27.7 ps at SS and +9.7 ps at FF |
+| Tile pins against the tile's budgets | every pin within its budget, both modes, SS and FF | least headroom 42.4 ps at SS and 23.5 ps at FF, on the closed and the recovered top |
+| Sustained issue rate | at least 0.8 survivors a cycle | 0.893 (bench check at both levels) |
+| Wavelet to accumulator | at most 18 cycles | 12 on a hit, 13 after a miss, 16 for an opening pair (specification); the bench's `latency` run checks the first gout beat at 12, 14 and 18 cycles and passed |
+| Cells | tile about 38,000, top about 32,000 | tile 15,066 at nine lanes (`LANES` at the top of its range), top 27,973 (after synthesis) |
+| Insertion delay and skew in a tile | 380 ps, 60 ps | 150.3 ps mean, 10.8 ps skew (the tile's sign-off at SS) |
+| Insertion delay and skew across the block | 640 ps, 120 ps | 271.3 to 408.0 ps, 93.4 ps at SS (52.7 ps at FF), flat on the routed levels |
+| Top registers against their mean arrival | 44.6 ps (5% of the period) | 38.3 ps |
+| Static drop per rail | 3% (1% tile, 2% top) | tile 0.20%; top VDD 1.59%, VSS 1.50% |
+| Outline | 1.5:1, tiles in two rows of four, channels at most 12 um; goal 61,600 um2 (top), 3,600 um2 (tile) | top 302.9 x 202.0 um (61,182 um2), 4.0 um channels; tile 73.0 x 44.0 um (3,213 um2) |
+| Utilization | 70% in the tiles, 63% for the top | tiles 78% at the floorplan, 79.8% placed; the top's own cells fill 28.2% of the die's free area and 40.7% of the band and the front end's room (floorplan check ranges 15 to 70% and 35 to 75%) |
+| Scan chains | at most 500 flops | 282 in a tile, 355 at the top |
 | SLVT at closure | at most 28% a level | tile 9.2%, top 1.1% |
-| Leakage ECO | at least 35% RVT, at most 28% SLVT, timing met | tile 79.0% RVT, 2.8% SLVT, 23.20 to 10.72 uW; top's cells 94.7% RVT, 0.3% SLVT, 27.66 to 21.13 uW; setup +10.0 and +11.5 ps at SS, hold +9.3 and +11.7 ps at FF; flat +0.6 ps and +9.7 ps |
-| Coverage and mutants | 100% line and branch; bars of the sign-off | 100% at both levels; top 29 of 30 and 18 of 20 caught, tile 28 of 30 and 17 of 20 |
-| Sign-off, both levels and recoveries | SIGNOFF PASS | all four SIGNOFF PASS |
-
-The outline, utilization, chains and issue rate are those of release 1.1.
+| Leakage ECO | at least 35% RVT, at most 28% SLVT, timing met, TT leakage before and after | tile 79.0% RVT, 2.8% SLVT, 23.20 to 10.72 uW; top's cells 94.7% RVT, 0.3% SLVT, 27.66 to 21.13 uW; memories 2,835.8 uW (typical-only model); setup +10.0 and +11.5 ps at SS, hold +9.3 and +11.7 ps at FF; flat +0.6 ps and +9.7 ps |
+| Coverage and mutants | 100% line and branch, no exclusion; bars of the sign-off | 100% at both levels; top 29 of 30 and 18 of 20 caught, tile 28 of 30 and 18 of 20 |
+| Sign-off | SIGNOFF PASS at both levels | `bdc_tile`, `bdc_top`: SIGNOFF PASS |
+| Sign-off after the leakage ECO | SIGNOFF PASS at both levels | `bdc_tile_eco`, `bdc_top_eco`: SIGNOFF PASS |
+| Release bars | `signoff run --release`, nothing open | all four: SIGNOFF PASS |
 
 ## Release 1.1
 
@@ -64,8 +79,8 @@ Since release 1.0 the top meets its die-area goal: 302.9 x 202.0 um (61,182 um2 
 down from 330.5 x 220.3 um (72,811 um2). The tiles stop at M5, so the top's east-west wires cross them
 on M6, and at 78% a tile is 73.0 x 44.0 um. The weight banks stand together at the east end of both
 memory rows, and the front end takes a room between the mask banks at their west end, beside the
-router pins. The picture above is the same outline as routed in `signoff_4`. The traffic over its north-south cuts, the
-floorplans tried and the review of the new floorplan are in [runs/traffic_1.rst](runs/traffic_1.rst),
+router pins. The picture above is the same outline as routed in `release_1_2`. The traffic over its
+north-south cuts, the floorplans tried and the review of the new floorplan are in [runs/traffic_1.rst](runs/traffic_1.rst),
 [runs/floorplan_goal_2.rst](runs/floorplan_goal_2.rst) and the design review (rows R15 to R23).
 The RTL is that of the freeze (faf8d76), and the testbench and model those of release 1.0.
 
@@ -110,24 +125,23 @@ caught above the bars), full scan with the project's shift simulation of every c
 both levels with the project's flat clock report, routing and GDS at both levels at 892.8 ps, the
 static drop on both rails, flat timing, the leakage recovery of both levels with its own sign-off
 configurations, the tile's recovered views and the block's timing models with their clock insertion,
-the hand-off (`make handoff`, with [doc/integration.rst](doc/integration.rst) for the integration
-team), release 1.0 from one clean rebuild, the top at its goal outline, release 1.1, in which all
-four configurations give SIGNOFF PASS under the release bars (`release_1_1`), and per-port tile
-budgets that the top keeps, checked on every pin, with the design signed off again (`signoff_4`).
-Every make rule of the layout, the tile's views and the recovery reruns on a change of its inputs'
-content, not of their dates. `signoff/pending` is empty.
+per-port tile budgets that the top keeps, checked on every pin, the hand-off (`make handoff`, with
+[doc/integration.rst](doc/integration.rst) for the integration team), release 1.0 from one clean
+rebuild, the top at its goal outline, release 1.1, and release 1.2, in which all four configurations
+give SIGNOFF PASS under the release bars (`release_1_2`). Every make rule of the layout, the tile's
+views and the recovery reruns on a change of its inputs' content, not of their dates.
+`signoff/pending` is empty.
 
-Open:
-- Release 1.2: one `make signoff` from a clean checkout of the commit that holds the reset check
-  (458dab8 or later), `signoff run --release` on all four configurations, the hand-off rebuilt, and
-  the integration notes (tile budgets, port budgets, clock figures) and the threshold and leakage
-  notes brought to it. The integration notes, the threshold and leakage notes and the hand-off they
-  describe are still those of release 1.1.
-- The recovered levels keep only +0.6 ps of setup in flat timing (`signoff_4`), against +4.4 ps in
-  release 1.1, because each level's recovery spends its slack down to 5 ps against its own views.
+Open (none of these is an item of `signoff/pending`; each is a weakness on record):
+- The recovered levels keep only +0.6 ps of setup in flat timing (`release_1_2`), against +4.4 ps in
+  release 1.1, because each level's recovery spends its slack down to 5 ps against its own views and
+  a tile inside the top reads a few ps worse than alone.
 - Bench survivors that no test of the ports can see: top 2, 97 and 100 and tile 11, 19, 95 and 108,
   each read as equivalent or as power only in [runs/mask_line_1.rst](runs/mask_line_1.rst); top 2 by
   a proof, the others by reading.
+- The budgets of the top's own ports (Runner-BDC specification, Timing budgets) are the
+  specification's first figures and were not derived again from the chip's side. The block meets
+  them in all four sign-off runs.
 
 ## Building and testing
 
@@ -158,6 +172,7 @@ check and of the hand-off's constraints need the recovery databases and run in `
 | `make LEVEL=<level> eco-timing`, `eco-vt-leakage` | both modes at every corner, and the threshold mix and TT leakage, before and after the recovery |
 | `make tile-budgets` | every tile pin of the routed top against the tile's own port budgets, both modes at SS and FF; fails on a pin outside its budget (`BUDGET_TOP`, `BUDGET_VIEWS` name a recovered top and its tile views) |
 | `make tile-budgets-fault` | the same check with the tightest pin's budget cut by the largest headroom found, which must fail on that pin |
+| `make readme-picture` | the pictures of the routed top and tile in `doc/img` (`bdc_top_goal_routed.png`, `bdc_tile_routed.png`), drawn from the closed levels' final databases |
 | `make handoff` | the block's GDS, abstract, timing models, netlists, SPEF and constraints with a checksum manifest, from the recovery databases |
 | `make signoff` | both levels from the RTL to GDS and through the leakage recovery, the four sign-off runs (recorded in `runs/signoff.csv`), the project's checks of the closed levels and the timing, threshold, flat timing, clock, view and tile budget checks of the recovered ones, the hand-off, and the bad inputs of the recovery's timing check, of the tile budget check and of the hand-off's constraints, with one summary line a step |
 
