@@ -352,9 +352,9 @@ module bdc_tb;
       if ((gout_valid === 1'b1) && $isunknown(gout_data)) fail("unknown gout_data while gout_valid");
     end
 
-    // readies low from r+2 until u+3, high in u+4
-    if ((reset_start >= 0) && (cycle >= reset_start + 2) && (in_reset || (reset_release < reset_start) || (cycle <= reset_release + 3))) begin
-      if ((gin_ready !== 1'b0) || (mask_ready !== 1'b0) || (gout_valid !== 1'b0)) begin
+    // readies low from r+1 and gout_valid from r+2, until u+3; readies high in u+4
+    if ((reset_start >= 0) && (cycle >= reset_start + 1) && (in_reset || (reset_release < reset_start) || (cycle <= reset_release + 3))) begin
+      if ((gin_ready !== 1'b0) || (mask_ready !== 1'b0) || ((cycle >= reset_start + 2) && (gout_valid !== 1'b0))) begin
         fail($sformatf("in reset (r %0d): gin_ready %b mask_ready %b gout_valid %b", reset_start, gin_ready, mask_ready, gout_valid));
       end
     end
@@ -731,6 +731,30 @@ module bdc_tb;
       push_gin(end_beat(pointer / 4), 0);
       wait_idle(5000);
     end
+
+    // two pointer writes on consecutive beats right behind delta beats of two samples: the first
+    // waits for the deltas, both load in order, mask_ready stays low until the second has loaded
+    // and the words after it use the second pointer; a configuration beat after the pair takes
+    // effect and both drains leave
+    for (int trial = 0; trial < 4; trial++) begin
+      sample = below(sample_count);
+      base = 4 * below(sample_count);
+      pointer = 4 * ((base / 4 + 1 + below(sample_count - 1)) % sample_count);
+      for (int k = 0; k < 2; k++) begin
+        push_gin(pair_beat(wavelet((sample + k) % sample_count, pick_row(), moderate_bf16()),
+                           wavelet((sample + k) % sample_count, pick_row(), moderate_bf16())), 0);
+      end
+      push_pointer(base, 0);
+      push_pointer(pointer, 0);
+      push_gin(config_beat(32'h0003_0000, random32()), 0);
+      push_gin(end_beat(sample), 0);
+      push_gin(end_beat((sample + 1) % sample_count), 0);
+      for (int w = 0; w < 4; w++) push_mask(mask_pattern(50), (w == 0) ? 5 : 0);
+      wait_idle(2000);
+      foreach (rows_in_use[j]) push_gin(single_beat(wavelet(pointer / 4, rows_in_use[j], moderate_bf16())), 0);
+      push_gin(end_beat(pointer / 4), 0);
+      wait_idle(5000);
+    end
   endtask
 
   // accumulator built from deltas on a row of ones, then one product on a row of the second operand
@@ -955,8 +979,41 @@ module bdc_tb;
       end
     end
 
-    // the first beat after each of the seven resets
-    if (first_beats_checked != 7) fail($sformatf("gout_data checked before %0d first beats after reset, expected 7", first_beats_checked));
+    // a reset while both ports take a beat in every cycle, in four phases, the last three each
+    // followed by a second reset that starts in u+1, u+2 or u+3 of the first
+    for (int phase = 0; phase < 4; phase++) begin
+      offer_through_reset(6 + phase, (phase > 0) ? phase : 4);
+      if (phase > 0) offer_through_reset(0, 4);
+    end
+    rewrite_lost_words();
+    open_slots(4, 24, 0);
+    traffic(100, 80, 0, 0);
+    close_all(0);
+    wait_idle(20000);
+
+    // the first beat after the seven resets above and after the last group
+    if (first_beats_checked != 8) fail($sformatf("gout_data checked before %0d first beats after reset, expected 8", first_beats_checked));
+  endtask
+
+  // weight high halves and mask words offered in every cycle, then after lead cycles a reset of
+  // the minimum length with the beats still offered in each of its cycles; returns after the
+  // first `after` cycles from u
+  task automatic offer_through_reset(int lead, int after);
+    gin_rate = 100;
+    mask_rate = 100;
+    for (int i = 0; i < lead + 8; i++) begin
+      push_gin(config_beat(weight_address(pick_row(), below(WEIGHT_BANKS), 1), {moderate_bf16(), moderate_bf16()}), 0);
+      push_mask(mask_pattern(50), 0);
+    end
+    settle(lead);
+    reset_value = 1'b0;
+    settle(4);
+    gin_queue.delete();
+    gin_present = 0;
+    mask_queue.delete();
+    mask_present = 0;
+    reset_value = 1'b1;
+    settle(after);
   endtask
 
   // words that a reset may have lost are written again before use
