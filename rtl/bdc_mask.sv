@@ -54,6 +54,8 @@ module bdc_mask
   logic        word_valid;
   logic [63:0] word_data;
   logic [9:0]  pointer;
+  logic [1:0]  pointer_pending;
+  logic [1:0]  pending_next;
   logic        pointer_hold;
   logic        clk_word;
   logic [SEQUENCE_BITS-1:0] word_count;
@@ -77,17 +79,23 @@ module bdc_mask
     word_data <= mask_data;
   end
 
-  // write pointer, loaded only while the port is held
+  // write pointer, loaded only while the port is held. Each pointer write requests the hold and
+  // each load ends one request, so the port stays held until every pointer write requested has
+  // loaded. Two can be pending: a second write accepted on the next beat requests its hold
+  // before the first can load, and a third can't be accepted until the second has executed,
+  // which waits for the first to load.
+  assign pointer_hold = pointer_pending != 2'd0;
   assign pointer_loaded = pointer_hold && pointer_load_valid;
+  assign pending_next = pointer_pending + 2'(pointer_hold_request) - 2'(pointer_loaded);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
-      pointer_hold <= 1'b0;
+      pointer_pending <= '0;
       word_count <= '0;
     end else begin
       pointer <= pointer_loaded ? pointer_load_value : pointer + 10'(word_valid);
-      pointer_hold <= pointer_hold_request || (pointer_hold && !pointer_loaded);
+      pointer_pending <= pending_next;
       word_count <= word_count + SEQUENCE_BITS'(word_valid);
     end
   end
@@ -174,7 +182,7 @@ module bdc_mask
   logic       hold_next;
 
   assign waiting_next = waiting_count + 4'(waiting_push) - 4'(waiting_pop);
-  assign hold_next = pointer_hold_request || (pointer_hold && !pointer_loaded);
+  assign hold_next = pending_next != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -8,6 +8,7 @@ module bdc_reset
 );
 
   logic release_first;
+  logic release_both;
 
   // copy A at the pin
   always_ff @(posedge clk) begin
@@ -22,7 +23,12 @@ module bdc_reset
   // readies wait until the tiles' own copy has released
   always_ff @(posedge clk) begin
     release_first <= rst_top_n;
-    ready_enable <= release_first && rst_top_n;
+    release_both <= release_first && rst_top_n;
   end
+
+  // the pin itself also holds the readies: the ready registers take their value for r + 1 in
+  // cycle r, before any copy has seen the reset, so they are low from r + 1 as the logic
+  // behind them goes into reset
+  assign ready_enable = release_both && rst_n;
 
 endmodule
