@@ -227,10 +227,11 @@ least headroom was 42.4 ps at SS and 23.5 ps at FF (``release_1_2``).
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and is registered at its pin. It must stay low for at least
-4 cycles. With *r* the first cycle in which it is low, ``gin_ready`` and ``mask_ready`` are low and
-``gout_valid`` is low from *r* + 2, and transfers accepted in cycles *r* and *r* + 1 are lost. With *u*
-the first cycle in which it is high again, both readies rise in cycle *u* + 4. Reset leaves the
+``rst_n`` is synchronous and active low. It is registered at its pin and also holds both readies low
+directly, through the logic of their registers. It must stay low for at least 4 cycles. With *r* the
+first cycle in which it is low, ``gin_ready`` and ``mask_ready`` are low from *r* + 1 and ``gout_valid``
+from *r* + 2, and transfers accepted in cycle *r* are lost. With *u* the first cycle in which it is high
+again, both readies rise in cycle *u* + 4, unless another reset starts before then. Reset leaves the
 contents of the mask and weight memories as they are, but a mask word or configuration beat that is
 not yet written when the reset takes effect is lost. In scan shift ``rst_n`` must be held high.
 

@@ -166,7 +166,9 @@ whether or not the line that the fill brought is still present.
 **Mask pointer write against mask beats.** Let a MASK_PTR write be accepted on gradient in, in cycle *t*.
 Mask beats accepted in cycles up to *t* + 2 use the old pointer. ``mask_ready`` is low in cycle *t* + 3 and
 stays low until the new pointer is loaded, and every mask beat accepted after that uses the new pointer.
-The low period lasts at least one cycle, and as long as the configuration beat waits (below).
+The low period lasts at least one cycle, and as long as the configuration beat waits (below). When a
+second MASK_PTR write is accepted in *t* + 1, the two pointers load in order and ``mask_ready`` stays low
+from *t* + 3 until the second has loaded.
 
 **Configuration against survivors in flight.** Configuration beats take effect in gradient-in order. A
 configuration beat waits in the ingress until the slot queues are empty and every delta accepted before
@@ -199,18 +201,23 @@ is high.
 ==========================================  ====================================================
 Event                                       Cycle
 ==========================================  ====================================================
-``gin_ready``, ``mask_ready`` low           from *r* + 2
+``gin_ready``, ``mask_ready`` low           from *r* + 1
 ``gout_valid`` low                          from *r* + 2
-Transfers lost with the state               those accepted in cycles *r* and *r* + 1
+Transfers lost with the state               those accepted in cycle *r*
 ``gin_ready``, ``mask_ready`` high again    *u* + 4
 ``gout_data`` 0                             *b* - 6 to *b* - 1
 ==========================================  ====================================================
 
-``rst_n`` must stay low for at least 4 cycles. Reset clears the slot queues, the drain order, the drain
-credits, the mask lines and the mask write buffer, the mask write pointer, the staging register, the tiles'
-drain registers and the egress control with ``gout_valid``, and leaves every accumulator empty (+0). It
-leaves the contents of the mask and weight memories as they are, but a mask word still in the write buffer,
-or a configuration beat still waiting at the ingress, when the reset takes effect is lost. In scan shift
+``rst_n`` must stay low for at least 4 cycles. The logic behind each port is in reset, or waits for the
+tiles' copies of the reset to release, from *r* + 1 to *u* + 3, and the readies are low throughout, so no
+transfer reaches it then. A transfer of cycle *r* reaches the logic before its reset does and is lost with
+the state. When a reset starts before *u* + 4 of the last one, the readies are low from its own *r* + 1.
+
+Reset clears the slot queues, the drain order, the drain credits, the mask lines and the mask write buffer,
+the mask write pointer, the staging register, the tiles' drain registers and the egress control with
+``gout_valid``, and leaves every accumulator empty (+0). It leaves the contents of the mask and weight
+memories as they are, but a mask word still in the write buffer, or a configuration beat still waiting at
+the ingress, when the reset takes effect is lost. In scan shift
 ``rst_n`` is held high.
 
 ``gout_data`` is not cleared. It holds a beat from before the reset, or any value after power-up, until the

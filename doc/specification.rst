@@ -101,9 +101,12 @@ credits above), so the valid reaches only the chain control and not the selects 
 registers, which it could not reach in time from the far tiles.
 
 **Reset (bdc_reset).** ``rst_n`` is registered at its pin on the west edge, once more for each tile
-column, and again inside each tile. All logic and both readies are reset from these copies, so the
-readies fall in the same cycle as the logic behind them enters reset and rise only after the last copy
-has released. The minimum length of 4 cycles lets the top's copy and the tiles' copy overlap, so no drain
+column, and again inside each tile. All logic is reset from these copies: the front end from *r* + 1 to
+*u*, the tiles from *r* + 2 and *r* + 3 to *u* + 1 and *u* + 2 (*r* the first cycle with ``rst_n`` low, *u*
+the first with it high again). The ready registers take their value for a cycle in the cycle before it,
+which no copy has reached in *r*, so the pin itself also holds both readies low: they are low from
+*r* + 1 to *u* + 3 and rise only after the last copy has released, and a reset that starts before *u* + 4
+of the last one lowers them from its own *r* + 1. A transfer of cycle *r* is lost with the state. The minimum length of 4 cycles lets the top's copy and the tiles' copy overlap, so no drain
 loaded before the reset can reach the egress after it.
 
 **Wrappers.** ``bdc_sram_256x64`` wraps ``fakeram_256x64`` and ``bdc_clock_gate`` wraps the
