@@ -32,6 +32,7 @@ scan_out        out    104          one bit for each scan chain
 A transfer takes place in a cycle in which valid and ready are both high. Every functional input is
 registered next to its pin and every functional output leaves from a register next to its pin, so a
 ready depends only on state. A sender may raise valid at any time and may drop it without a transfer.
+The block takes the data of the transfer cycle, so a sender may change the data while ready is low.
 The top has 24 scan chains of its own (chains 0 to 23) and each tile has 10 (tile *t* uses chains
 24 + 10 *t* to 33 + 10 *t*), whatever the value of ``LANES``.
 
@@ -95,23 +96,24 @@ Gradient out
 A ``gout_data`` beat carries eight BF16 sums, sum *m* in bits 16 *m* + 15 to 16 *m*. A drain is the
 slot's ``8 * LANES`` sums in input-neuron order, eight to a beat, so it takes ``LANES`` beats: beat *j*
 carries neurons 8 *j* to 8 *j* + 7, so at ``LANES`` = 9 a drain is nine beats. Drains leave in the
-order in which their end-of-sample beats were accepted, and the beats of one drain are consecutive.
-``gout_valid`` stays high with the same data until the beat is taken.
+order in which their end-of-sample beats were accepted. ``gout_valid`` stays high from the first beat of a
+drain to its last, and no beat of another drain comes between them. A beat stays with the same data until
+it is taken.
 
 Latency
 -------
 
 With no contention and ``gout_ready`` high, these latencies hold. A delta reaches its accumulator 12
 cycles after it is accepted, 13 after a mask line miss, and 16 for the second survivor of a beat that
-opens a sample with two deltas of one slot. The specification's limit is 18.
+opens a sample with two deltas of one slot and must fill its mask line. The specification's limit is 18.
 
-===============================================================  ===========================
-From the accepted end-of-sample beat to the first gout beat      Cycles
-===============================================================  ===========================
-slot idle                                                        12
-a surviving delta of the slot accepted in the cycle before       14
-a beat opening the sample with two survivors, the cycle before   18
-===============================================================  ===========================
+=========================================================================================  ======================================
+From the accepted end-of-sample beat to the first gout beat                                Cycles
+=========================================================================================  ======================================
+slot idle                                                                                  12
+a surviving delta of the slot accepted in the cycle before, its mask line present          14 (15 when the line must be filled)
+a beat opening the sample with two survivors, the cycle before, its mask line absent       18 (17 with the line present)
+=========================================================================================  ======================================
 
 The remaining beats of a drain follow in consecutive cycles.
 
@@ -172,9 +174,12 @@ from *t* + 3 until the second has loaded.
 
 **Configuration against survivors in flight.** Configuration beats take effect in gradient-in order. A
 configuration beat waits in the ingress until the slot queues are empty and every delta accepted before
-it has read its weight row, and ``gin_ready`` is low while it waits. Deltas accepted before the beat use
-the old weights, and deltas accepted after it use the new ones. The wait has no bound while gradient out
-is stalled, because end-of-sample markers in the queues wait for drain credits.
+it has read its weight row. For a configuration beat accepted in cycle *t*, ``gin_ready`` is low from
+cycle *t* + 2 for as long as the beat still waits, so one more beat can be accepted in *t* + 1. Deltas
+accepted before the beat use the old weights, and deltas accepted after it use the new ones. The wait has
+no bound while gradient out is stalled, because end-of-sample markers in the queues wait for drain
+credits. While a configuration beat waits, mask words accepted with or after a delta beat behind it are
+held, so ``mask_ready`` can stay low for as long as gradient out is stalled.
 
 **Two wavelets of one slot.** Both are decided and, when they survive, added in order, wavelet 0 first.
 When the two wavelets name different samples of the same slot, each is decided by its own sample's mask
@@ -217,8 +222,9 @@ Reset clears the slot queues, the drain order, the drain credits, the mask lines
 the mask write pointer, the staging register, the tiles' drain registers and the egress control with
 ``gout_valid``, and leaves every accumulator empty (+0). It leaves the contents of the mask and weight
 memories as they are, but a mask word still in the write buffer, or a configuration beat still waiting at
-the ingress, when the reset takes effect is lost. In scan shift
-``rst_n`` is held high.
+the ingress, when the reset takes effect is lost. A configuration beat or mask word accepted before 8
+consecutive cycles in which both readies are high and neither valid is high has been written, and a later
+reset keeps it. In scan shift ``rst_n`` is held high.
 
 ``gout_data`` is not cleared. It holds a beat from before the reset, or any value after power-up, until the
 first drain after the reset is issued. From then on the egress takes the cleared drain registers, so

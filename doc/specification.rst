@@ -118,8 +118,12 @@ Throughput
 With 50% dense masks two wavelets a cycle bring one survivor a cycle. The issue unit sustains one a cycle
 while three or more slots have work, and the 16-entry queues carry a slot over short gaps. Sample ends
 cost most, since a marker can wait for the drain order and for a credit while its slot's next sample
-queues behind it. The testbench's workload run (four samples interleaved, a full-rate mask stream) reports
-the rate as ``survivors_per_cycle`` against the specification's 0.8.
+queues behind it. The testbench's workload run reports the rate as ``survivors_per_cycle`` against the
+specification's 0.8. Its workload is 3,000 beats, each two deltas whose slots are drawn at random among
+the four open samples, with an end of sample in place of a pair whenever the first slot drawn has taken
+its sample's length; samples of 48 to 96 deltas (a second wavelet can add a few more) over 32 rows, 50%
+dense masks, a mask word offered in every cycle and ``gout_ready`` high. The rate is the survivors
+accepted over the cycles from the first to the last accepted delta beat.
 
 Timing budgets
 --------------
