@@ -252,7 +252,8 @@ flat-timing-fault:
 	@grep -q '^FAIL bdc_top.flat_setup_ss' $(CHECKS)/fault_flat_ss.log
 	@echo "flat-timing-fault: the slow tile was caught"
 
-vt_session = LEVEL=$(1) NETLIST=$(2) OUT=$(CHECKS)/$(3)vt_$(1).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+# $(4), when given, is the RVT floor in percent that the netlist must reach
+vt_session = LEVEL=$(1) NETLIST=$(2) OUT=$(CHECKS)/$(3)vt_$(1).txt PLATFORM_DIR=$(PLATFORM_DIR) RVT_FLOOR=$(4) \
 	$(call check_session,scripts/vt_leakage.tcl,$(CHECKS)/$(3)vt_$(1).log); \
 	grep -E '^(pass|FAIL|note|figure) ' $(CHECKS)/$(3)vt_$(1).log; \
 	grep -q '^threshold check of $(1): 0 failures' $(CHECKS)/$(3)vt_$(1).log
@@ -292,13 +293,14 @@ check-views-fault:
 # layout, which needs only the tile's views, and the top's runs wait for both, since each
 # reads the verdict of its tile. A step that fails is recorded and the rest still run, so
 # the summary shows them all.
-SIGNOFF_CHECKS := clock_report flat_timing vt_leakage check_views tile_budgets scan_sim_tile scan_sim_top reset_sim \
+SIGNOFF_CHECKS := clock_report flat_timing vt_leakage check_views tile_budgets scan_sim_tile scan_sim_top \
+	scan_sim_tile_final scan_sim_top_final reset_sim \
 	check_floorplan_tile check_floorplan_top check_routed_tile check_routed_top equivalence_tile equivalence_top
 SIGNOFF_ECO_CHECKS := eco_timing_tile eco_timing_top eco_vt_tile eco_vt_top flat_timing_eco clock_report_eco check_views_eco \
-	tile_budgets_eco
+	tile_budgets_eco scan_sim_tile_eco scan_sim_top_eco
+SIGNOFF_FAULTS := eco_timing_fault eco_vt_rvt_fault tile_budgets_fault
 SIGNOFF_STEPS := tile_layout tile_views eco_tile top_layout power_sources eco_top signoff_tile signoff_tile_eco \
-	signoff_top signoff_top_eco $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) eco_timing_fault tile_budgets_fault handoff \
-	handoff_sdc_fault
+	signoff_top signoff_top_eco $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) $(SIGNOFF_FAULTS) handoff handoff_sdc_fault
 step_tile_layout = $(MAKE) --no-print-directory LEVEL=bdc_tile final gds
 step_tile_views = $(MAKE) --no-print-directory views
 step_top_layout = $(MAKE) --no-print-directory LEVEL=bdc_top final gds
@@ -313,6 +315,10 @@ step_check_views = $(MAKE) --no-print-directory check-views
 step_tile_budgets = $(MAKE) --no-print-directory tile-budgets
 step_scan_sim_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile scan-sim
 step_scan_sim_top = $(MAKE) --no-print-directory LEVEL=bdc_top scan-sim
+step_scan_sim_tile_final = $(MAKE) --no-print-directory LEVEL=bdc_tile scan-sim SCAN_STAGE=final
+step_scan_sim_top_final = $(MAKE) --no-print-directory LEVEL=bdc_top scan-sim SCAN_STAGE=final
+step_scan_sim_tile_eco = $(MAKE) --no-print-directory LEVEL=bdc_tile scan-sim SCAN_STAGE=eco
+step_scan_sim_top_eco = $(MAKE) --no-print-directory LEVEL=bdc_top scan-sim SCAN_STAGE=eco
 step_reset_sim = $(MAKE) --no-print-directory reset-sim
 step_check_floorplan_tile = $(MAKE) --no-print-directory LEVEL=bdc_tile check-floorplan
 step_check_floorplan_top = $(MAKE) --no-print-directory LEVEL=bdc_top check-floorplan
@@ -334,6 +340,7 @@ step_check_views_eco = $(MAKE) --no-print-directory check-views TILE_DIR=build/b
 step_tile_budgets_eco = $(MAKE) --no-print-directory tile-budgets BUDGET_TOP=build/bdc_top/eco BUDGET_VIEWS=build/bdc_tile/eco/views
 step_tile_budgets_fault = $(MAKE) --no-print-directory tile-budgets-fault
 step_eco_timing_fault = $(MAKE) --no-print-directory LEVEL=bdc_tile eco-timing-fault
+step_eco_vt_rvt_fault = $(MAKE) --no-print-directory LEVEL=bdc_tile eco-vt-rvt-fault
 step_handoff = $(MAKE) --no-print-directory handoff
 step_handoff_sdc_fault = $(MAKE) --no-print-directory handoff-sdc-fault
 
@@ -356,7 +363,7 @@ signoff:
 		( $(call signoff_step,top_layout); $(call signoff_step,power_sources); $(call signoff_step,eco_top) ); wait
 	@$(call signoff_step,signoff_top)
 	@$(call signoff_step,signoff_top_eco)
-	@$(foreach name,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) eco_timing_fault tile_budgets_fault handoff handoff_sdc_fault, \
+	@$(foreach name,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) $(SIGNOFF_FAULTS) handoff handoff_sdc_fault, \
 		$(call signoff_step,$(name));)
 	@failed=$$(grep -c '^[a-z_]* *FAIL ' $(CHECKS)/signoff/summary.txt); \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(CHECKS)/signoff"; \

@@ -1,7 +1,7 @@
 # leakage recovery on a closed level: cells with slack take a higher threshold on its own
 # wires, and the result gets its own layout, views and reports
 
-.PHONY: eco eco-views eco-timing eco-timing-fault eco-vt-leakage eco-vt-leakage-fault
+.PHONY: eco eco-views eco-timing eco-timing-fault eco-vt-leakage eco-vt-leakage-fault eco-vt-rvt-fault
 
 ECO_DIR = build/$(LEVEL)/eco
 ECO_CORNERS := ss tt ff
@@ -107,12 +107,14 @@ eco-timing-fault:
 	@grep -q '^eco timing shift ff' $(CHECKS)/fault_eco_timing/run.log
 	@echo "eco-timing-fault: the cut period was caught"
 
-# threshold mix and leakage of the closed netlist and the ECO's
+# threshold mix and leakage of the closed netlist and the ECO's; the ECO's must reach 35% RVT
+# (requirement 9), the closed one is not held to it
+ECO_RVT_FLOOR := 35
 eco-vt-leakage: $(ECO_DIR)/final.v build/$(LEVEL)/final.v
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	echo "closed"; $(call vt_session,$(LEVEL),build/$(LEVEL)/final.v,closed_) || status=1; \
-	echo "eco"; $(call vt_session,$(LEVEL),$(ECO_DIR)/final.v,eco_) || status=1; \
+	echo "eco"; $(call vt_session,$(LEVEL),$(ECO_DIR)/final.v,eco_,$(ECO_RVT_FLOOR)) || status=1; \
 	exit $$status
 
 # the ECO's netlist cut short, which the report must refuse
@@ -123,3 +125,13 @@ eco-vt-leakage-fault: $(ECO_DIR)/final.v
 		echo "eco-vt-leakage-fault: the cut netlist passed"; exit 1; \
 	fi
 	@echo "eco-vt-leakage-fault: the cut netlist was refused"
+
+# the ECO's netlist with every RVT cell at LVT, under the RVT floor, which the check must fail
+eco-vt-rvt-fault: $(ECO_DIR)/final.v
+	@mkdir -p $(CHECKS)/fault_rvt
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(ECO_DIR)/final.v >$(CHECKS)/fault_rvt/final.v
+	@if $(call vt_session,$(LEVEL),$(CHECKS)/fault_rvt/final.v,fault_rvt_,$(ECO_RVT_FLOOR)); then \
+		echo "eco-vt-rvt-fault: the netlist under the RVT floor passed"; exit 1; \
+	fi
+	@grep -q '^FAIL rvt' $(CHECKS)/fault_rvt_vt_$(LEVEL).log
+	@echo "eco-vt-rvt-fault: the netlist under the RVT floor was caught"

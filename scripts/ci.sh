@@ -83,6 +83,8 @@ step tile_budgets make tile-budgets
 step tile_budgets_fault make tile-budgets-fault
 step scan_bdc_tile make LEVEL=bdc_tile scan-sim
 step scan_bdc_top make LEVEL=bdc_top scan-sim
+step scan_final_bdc_tile make LEVEL=bdc_tile scan-sim SCAN_STAGE=final
+step scan_final_bdc_top make LEVEL=bdc_top scan-sim SCAN_STAGE=final
 step scan_fault make scan-sim-fault
 step reset_rtl make reset-sim
 step reset_netlist make reset-sim-netlist

@@ -4,6 +4,11 @@ set netlist $::env(NETLIST)
 set kit $::env(PLATFORM_DIR)
 set record_path $::env(OUT)
 set slvt_limit 28.0
+# RVT_FLOOR, in percent, is set for a netlist after the leakage recovery, which must reach it
+set rvt_floor ""
+if {[info exists ::env(RVT_FLOOR)]} {
+  set rvt_floor $::env(RVT_FLOOR)
+}
 
 if {![file readable $netlist]} {
   puts "FAIL $netlist is missing"
@@ -140,8 +145,16 @@ if {[dict get $shares slvt] <= $slvt_limit} {
   puts [format "FAIL slvt %.1f%% of %d cells, over %.0f%%" [dict get $shares slvt] $cells $slvt_limit]
   incr failures
 }
-if {[dict get $shares rvt] < 35.0} {
-  puts [format "note rvt %.1f%%, under the 35%% that the leakage recovery must reach" [dict get $shares rvt]]
+if {$rvt_floor ne ""} {
+  if {[dict get $shares rvt] >= $rvt_floor} {
+    puts [format "pass rvt %.1f%% of %d cells (floor %.0f%%)" [dict get $shares rvt] $cells $rvt_floor]
+  } else {
+    puts [format "FAIL rvt %.1f%% of %d cells, under the floor of %.0f%%" [dict get $shares rvt] $cells $rvt_floor]
+    incr failures
+  }
+} elseif {[dict get $shares rvt] < 35.0} {
+  puts [format "note rvt %.1f%%, under the 35%% that the leakage recovery must reach; not judged before the recovery" \
+    [dict get $shares rvt]]
 }
 puts "threshold check of $level: $failures failures"
 exit [expr {$failures > 0}]

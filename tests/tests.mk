@@ -1,4 +1,4 @@
-# scan shift and reset simulations of the placed netlists and the RTL
+# scan shift simulations of the placed, routed and recovered netlists, and reset simulations of the RTL and the placed netlists
 
 .PHONY: scan-sim scan-sim-fault reset-sim reset-sim-netlist reset-sim-fault
 
@@ -7,27 +7,40 @@ CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_2
 	SIMPLE_RVT_TT_201020,$(KIT_VERILOG)/asap7sc7p5t_$(group).v) $(KIT_VERILOG)/empty.v
 ICG_MODEL := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# The kit has cell models in RVT only, so the simulation copy of a netlist names each LVT and
-# SLVT cell by its RVT twin, which has the same function.
-build/%/sim/netlist.v: build/%/placed.v
-	@mkdir -p $(@D)
-	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< >$@
+# The netlists that the scan checks read, by SCAN_STAGE: placed (chains stitched), final (routed,
+# with the hold buffers of the clock tree and routing stages and the top's routed repair) and eco
+# (after the leakage recovery, as the hand-off carries it). Each has its own folder under sim/.
+SCAN_STAGE ?= placed
+scan_netlist_placed = build/$(1)/placed.v
+scan_netlist_final = build/$(1)/final.v
+scan_netlist_eco = build/$(1)/eco/final.v
+scan_dir = build/$(1)/sim$(if $(filter placed,$(2)),,/$(2))
 
-SIM_NETLISTS_bdc_tile := build/bdc_tile/sim/netlist.v
-SIM_NETLISTS_bdc_top := build/bdc_tile/sim/netlist.v build/bdc_top/sim/netlist.v
+# The kit has cell models in RVT only, so the simulation copy of a netlist names each LVT and
+# SLVT cell by its RVT twin, which has the same function. The chains are traced in the netlist
+# itself, the top's own and those through its tiles, from the tile netlist of the same stage.
+define scan_rules
+$(call scan_dir,%,$(1))/netlist.v: $(call scan_netlist_$(1),%)
+	@mkdir -p $$(@D)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $$< >$$@
+
+$(call scan_dir,bdc_tile,$(1))/chains.txt: $(call scan_netlist_$(1),bdc_tile) scripts/scan_chains.py
+	@mkdir -p $$(@D)
+	python3 scripts/scan_chains.py $$< --order $$(@D)/order.txt -o $$@
+
+$(call scan_dir,bdc_top,$(1))/chains.txt: $(call scan_netlist_$(1),bdc_top) $(call scan_netlist_$(1),bdc_tile) \
+		scripts/scan_chains.py
+	@mkdir -p $$(@D)
+	python3 scripts/scan_chains.py $$< --block $(call scan_netlist_$(1),bdc_tile) --order $$(@D)/order.txt -o $$@
+endef
+$(foreach stage,placed final eco,$(eval $(call scan_rules,$(stage))))
+
+SIM_NETLISTS_bdc_tile = $(call scan_dir,bdc_tile,$(SCAN_STAGE))/netlist.v
+SIM_NETLISTS_bdc_top = $(call scan_dir,bdc_tile,$(SCAN_STAGE))/netlist.v $(call scan_dir,bdc_top,$(SCAN_STAGE))/netlist.v
 SIM_MODELS_bdc_top := rtl/bdc_pkg.sv tb/fakeram_256x64.sv
 
-# chains as the netlists hold them, the top's own and those through its tiles
-build/bdc_tile/sim/chains.txt: build/bdc_tile/placed.v scripts/scan_chains.py
-	@mkdir -p $(@D)
-	python3 scripts/scan_chains.py $< --order $(@D)/order.txt -o $@
-
-build/bdc_top/sim/chains.txt: build/bdc_top/placed.v build/bdc_tile/placed.v scripts/scan_chains.py
-	@mkdir -p $(@D)
-	python3 scripts/scan_chains.py $< --block build/bdc_tile/placed.v --order $(@D)/order.txt -o $@
-
-scan-sim: build/$(LEVEL)/sim/chains.txt $(SIM_NETLISTS_$(LEVEL))
-	$(call scan_sim,$(LEVEL),$(SIM_MODELS_$(LEVEL)) $(SIM_NETLISTS_$(LEVEL)),$<,build/$(LEVEL)/sim/scan_shift.log)
+scan-sim: $(call scan_dir,$(LEVEL),$(SCAN_STAGE))/chains.txt $(SIM_NETLISTS_$(LEVEL))
+	$(call scan_sim,$(LEVEL),$(SIM_MODELS_$(LEVEL)) $(SIM_NETLISTS_$(LEVEL)),$<,$(call scan_dir,$(LEVEL),$(SCAN_STAGE))/scan_shift.log)
 
 # the tile with chain 3 cut at its 141st flop, whose SI is tied low
 build/bdc_tile/sim/broken.v: build/bdc_tile/sim/netlist.v scripts/break_chain.py scripts/scan_chains.py
