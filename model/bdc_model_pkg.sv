@@ -348,12 +348,12 @@ package bdc_model_pkg;
       mask_pointer = mask_pointer + 10'd1;
     endfunction
 
-    // transfers accepted in the first two cycles of a reset may still reach memory
+    // a mask word accepted in the first cycle of a reset is lost with the state: its memory word
+    // keeps what it held (interface, Reset)
     function void lose_mask(longint cycle);
       logic [9:0] pointer;
 
       pointer = next_pointer(cycle);
-      mask_known[pointer[9:2]][pointer[1:0]] = 0;
       mask_pointer = pointer + 10'd1;
       pointer_pending = 0;
     endfunction

@@ -915,6 +915,10 @@ module bdc_tb;
 
   task automatic run_reset();
     longint start;
+    int sample;
+    int word;
+    int bank;
+    int other;
 
     // random start state, inputs toggling through the first reset
     junk_inputs = 1;
@@ -991,8 +995,42 @@ module bdc_tb;
     close_all(0);
     wait_idle(20000);
 
-    // the first beat after the seven resets above and after the last group
-    if (first_beats_checked != 8) fail($sformatf("gout_data checked before %0d first beats after reset, expected 8", first_beats_checked));
+    // A mask word accepted in cycle r is lost: the reset takes its bank's write request, and its
+    // memory word keeps what it held. The bank's address and data registers still take the word,
+    // so two words applied together on two other banks after the reset must not write it. A delta
+    // beat whose line is filled holds the two words, and the sample of the lost word is then used
+    // on every row.
+    for (int trial = 0; trial < 4; trial++) begin
+      sample = below(sample_count);
+      word = below(4);
+      bank = (word + sample) % 4;
+      push_pointer(4 * sample + word, 0);
+      wait_idle(2000);
+      settle(40);
+      push_mask(~model.mask_word[sample][word], 0);
+      reset_value = 1'b0;
+      settle(4);
+      mask_queue.delete();
+      mask_present = 0;
+      reset_value = 1'b1;
+      settle(4);
+      other = (sample + 1 + below(sample_count - 1)) % sample_count;
+      push_pointer(4 * other + (bank + 1 + 4 - other % 4) % 4, 0);
+      wait_idle(2000);
+      settle(5);
+      push_gin(single_beat(wavelet((sample + 1) % sample_count, pick_row(), moderate_bf16())), 0);
+      push_mask(mask_pattern(50), 0);
+      push_mask(mask_pattern(50), 0);
+      wait_idle(2000);
+      foreach (rows_in_use[j]) push_gin(single_beat(wavelet(sample, rows_in_use[j], moderate_bf16())), 0);
+      push_gin(end_beat(sample), 0);
+      push_gin(end_beat((sample + 1) % sample_count), 0);
+      wait_idle(5000);
+    end
+
+    // the first beat after the seven resets above, after the group of resets and after each of
+    // the four lost words
+    if (first_beats_checked != 12) fail($sformatf("gout_data checked before %0d first beats after reset, expected 12", first_beats_checked));
   endtask
 
   // weight high halves and mask words offered in every cycle, then after lead cycles a reset of
