@@ -52,7 +52,8 @@ Edge   Unit            Work
 A mask line miss reads the four banks at edge 2 from the ingress register and decides at edge 3 from
 the bank outputs, so it costs one cycle. A delta therefore reaches its accumulator at edge 12 on a hit
 and 13 after a miss. The second survivor of a beat that opens a sample also waits for the issue hold
-(three cycles between issues of one slot), which gives 16. The specification's limit is 18. Every tile
+(three cycles between issues of one slot), which gives 16 when its mask line must be filled. The
+specification's limit is 18. Every tile
 sees every operation in the same cycle, and nothing after the issue register stalls.
 
 Units
