@@ -46,6 +46,8 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 `gout_reset_1`_               bench         n/a        n/a         n/a        n/a         n/a    tile control mutants 18 of 20
 `signoff_4`_                  sign-off      +30.4      0.0         +11.7 FF   n/a         0      all four PASS, tile pins in budget
 `release_1_2`_                sign-off      +30.4      0.0         +11.7 FF   n/a         0      all four PASS at release
+`pointer_pair_1`_             bench         n/a        n/a         n/a        n/a         n/a    two front-end faults, tests fail then pass
+`signoff_5`_                  sign-off      +65.9      0.0         +10.5 FF   n/a         0      all four PASS, mended front end
 ============================  ============  =========  ==========  =========  ==========  =====  ==========================
 
 .. _tile_synth_1: tile_synth_1.rst
@@ -83,3 +85,5 @@ run                           stage         WNS (ps)   TNS (ps)    hold (ps)  ov
 .. _gout_reset_1: gout_reset_1.rst
 .. _signoff_4: signoff_4.rst
 .. _release_1_2: release_1_2.rst
+.. _pointer_pair_1: pointer_pair_1.rst
+.. _signoff_5: signoff_5.rst

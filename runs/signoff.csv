@@ -35,31 +35,31 @@ bdc_top,bench_cycles,3215
 bdc_top,bench_measure_end_ns,4423.4
 bdc_top,bench_measure_start_ns,1556.5
 bdc_top,bench_survivors_per_cycle,0.893
-bdc_top,cell_area_um2,6566.22
+bdc_top,cell_area_um2,6284.81
 bdc_top,core_area_um2,31202.8
 bdc_top,die_area_um2,61181.8
 bdc_top,excepted_endpoints,0
 bdc_top,exceptions,2
-bdc_top,hold_slack_ns,0.011749
+bdc_top,hold_slack_ns,0.010493
 bdc_top,period_ns,0.8928
-bdc_top,power_mw,225.745
-bdc_top,setup_slack_ns,0.030357
-bdc_top,synth_cells,27973
-bdc_top,timed_endpoints,49426
-bdc_top,wire_length_um,730208
+bdc_top,power_mw,224.657
+bdc_top,setup_slack_ns,0.065931
+bdc_top,synth_cells,27736
+bdc_top,timed_endpoints,49431
+bdc_top,wire_length_um,695615
 bdc_top_eco,bench_cycles,3215
 bdc_top_eco,bench_measure_end_ns,4423.4
 bdc_top_eco,bench_measure_start_ns,1556.5
 bdc_top_eco,bench_survivors_per_cycle,0.893
-bdc_top_eco,cell_area_um2,6566.22
+bdc_top_eco,cell_area_um2,6284.81
 bdc_top_eco,core_area_um2,31202.8
 bdc_top_eco,die_area_um2,61181.8
 bdc_top_eco,excepted_endpoints,0
 bdc_top_eco,exceptions,2
-bdc_top_eco,hold_slack_ns,0.011732
+bdc_top_eco,hold_slack_ns,0.011128
 bdc_top_eco,period_ns,0.8928
-bdc_top_eco,power_mw,224.865
-bdc_top_eco,setup_slack_ns,0.011519
-bdc_top_eco,synth_cells,27973
-bdc_top_eco,timed_endpoints,49426
-bdc_top_eco,wire_length_um,730208
+bdc_top_eco,power_mw,223.778
+bdc_top_eco,setup_slack_ns,0.013085
+bdc_top_eco,synth_cells,27736
+bdc_top_eco,timed_endpoints,49431
+bdc_top_eco,wire_length_um,695615
