@@ -14,8 +14,10 @@ Deliverables
 both levels (``HANDOFF_TOP``, default ``build/bdc_top/eco``, and ``HANDOFF_TILE``, default
 ``build/bdc_tile/eco``). It fails on a missing or empty input and never rebuilds one.
 ``manifest.sha256`` lists every file with its SHA-256 checksum, and ``sha256sum -c manifest.sha256``
-in that folder checks them. The hand-off described here is that of release 1.2 (commit 7480347),
-made by ``make signoff`` from a clean clone in run ``release_1_2`` at the goal outline.
+in that folder checks them. The hand-off described here is that of commit fae631a, made by ``make
+signoff`` from a clean clone in run ``signoff_5`` at the goal outline. It is not a release: release
+1.2 (commit 7480347, run ``release_1_2``) is the last hand-off judged under the release bars, and
+this one differs from it in the top's front end (below).
 
 ================================================  ========================================================
 File                                              Content
@@ -31,7 +33,7 @@ File                                              Content
 ``bdc_top.func.sdc``, ``bdc_top.shift.sdc``       constraints of the functional and the scan shift mode
 ================================================  ========================================================
 
-The sign-off of the top's recovery in ``release_1_2`` read this GDS and passed DRC and LVS on it.
+The sign-off of the top's recovery in ``signoff_5`` read this GDS and passed DRC and LVS on it.
 
 Each timing model is written in a session that loads its corner alone, the tile's own model of that
 corner included, because with several corners loaded the fast model takes the slow clock-to-output
@@ -40,32 +42,36 @@ and hides hold at the chip. The models are written from the functional constrain
 analysis, link ``bdc_tile.v`` under ``bdc_top.v`` and read each tile's SPEF with ``-path u_tile_N``.
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction.
 
-Since release 1.1 (commit 92a67cf) the outline, the supply straps and the ports are unchanged. The
-tile now has a budget of its own for each port, which the top keeps (Tile port budgets below), and
-the egress takes tile 0's ``drain_valid`` alone, so the layout, netlists, parasitics, models and
-constraint copies of the hand-off are new. The mask pins and the pins of the top's own chains lie
-elsewhere along their edges (``scan_out[20]`` now on the south edge), and the constraint copies
-count from another register.
+Since release 1.2 the outline, the supply straps, the ports and the tile are unchanged. The top's
+front end changed: ``gin_ready`` and ``mask_ready`` now fall in the first cycle after ``rst_n`` falls
+(Reset below), and two MASK_PTR writes on consecutive beats both load. The top was laid out again,
+so its layout, netlist, parasitics, models and constraint copies are new, and the tile's files are
+the same as in release 1.2. ``rst_n``, the mask pins and the pins of the top's own chains lie
+elsewhere along their edges, the clock reaches the top's registers 40 to 60 ps later, the ``clk``
+pin presents half the load, and the constraint copies count from another register (the tables
+below).
 
 Outline and pins
 ----------------
 
 The outline is 302.94 by 201.96 um, or 61,182 um2, within the die-area goal of 61,600 um2
-(``release_1_2``). Each tile is 73.008 by 44.010 um. Signal pins lie on the block's edges, and the
+(``signoff_5``). Each tile is 73.008 by 44.010 um. Signal pins lie on the block's edges, and the
 abstract gives each pin's shape.
 
 ===============================================  =====  ======  =========================  =============
 Ports                                            Edge   Layer   Place along the edge (um)  Run
 ===============================================  =====  ======  =========================  =============
-``clk``                                          north  M7      x = 151.44, the middle     ``release_1_2``
-``gin_valid``, ``gin_data``, ``gin_ready``       west   M6      y = 105.49 to 114.06       ``release_1_2``
-``gout_valid``, ``gout_data``, ``gout_ready``    west   M4      y = 97.36 to 109.74        ``release_1_2``
-``rst_n``                                        west   M4      y = 109.84                 ``release_1_2``
-``scan_en``                                      west   M4      y = 95.82                  ``release_1_2``
-``mask_valid``, ``mask_data``, ``mask_ready``    north  M5, M7  x = 52.81 to 99.86         ``release_1_2``
-``scan_in`` 0 to 19, ``scan_out`` 0 to 20        south  M5      x = 32.32 to 175.93        ``release_1_2``
-``scan_in`` 20 to 23, ``scan_out`` 21 to 23      east   M4      y = 103.16 to 179.15       ``release_1_2``
-``scan_in``, ``scan_out`` 24 to 103              south  M5, M7  x = 3.22 to 299.28         ``release_1_2``
+``clk``                                          north  M7      x = 151.44, the middle     ``signoff_5``
+``gin_valid``, ``gin_data``, ``gin_ready``       west   M6      y = 105.49 to 114.06       ``signoff_5``
+``gout_valid``, ``gout_data``, ``gout_ready``    west   M4      y = 97.36 to 109.74        ``signoff_5``
+``rst_n``                                        west   M4      y = 114.06                 ``signoff_5``
+``scan_en``                                      west   M4      y = 95.82                  ``signoff_5``
+``mask_valid``, ``mask_data``, ``mask_ready``    north  M5, M7  x = 58.00 to 94.76         ``signoff_5``
+``scan_in`` 0 to 16 and 18 to 20,                south  M5      x = 30.49 to 183.95        ``signoff_5``
+``scan_out`` 0 to 18 and 20
+``scan_in`` 17 and 21 to 23,                     east   M4      y = 98.03 to 198.83        ``signoff_5``
+``scan_out`` 19 and 21 to 23
+``scan_in``, ``scan_out`` 24 to 103              south  M5, M7  x = 3.22 to 299.28         ``signoff_5``
 ===============================================  =====  ======  =========================  =============
 
 The router and the forward core reach the block at its west and north edges. The router pins,
@@ -91,13 +97,13 @@ VDD and VSS are joined on M9 alone, by straps that run the full height of the bl
 ===  =====  ======  ======  =====  ======================  ==============  =============
 Net  Layer  Straps  Width   Pitch  Straps at x (um)        y (um)          Run
 ===  =====  ======  ======  =====  ======================  ==============  =============
-VDD  M9     15      1.6 um  20 um  8.76 + 20 k, to 288.76  2.15 to 199.81  ``release_1_2``
-VSS  M9     15      1.6 um  20 um  6.16 + 20 k, to 286.16  2.15 to 199.81  ``release_1_2``
+VDD  M9     15      1.6 um  20 um  8.76 + 20 k, to 288.76  2.15 to 199.81  ``signoff_5``
+VSS  M9     15      1.6 um  20 um  6.16 + 20 k, to 286.16  2.15 to 199.81  ``signoff_5``
 ===  =====  ======  ======  =====  ======================  ==============  =============
 
 Below them, the two nets alternate on M8 in straps 1.6 um wide at a 5.2 um pitch. VDD has 37
 straps at y = 8.76 + 5.2 k um, from x = 3.56 to 294.41 um, and VSS has 38 at y = 6.16 + 5.2 k um,
-from x = 2.89 to 293.74 um (``release_1_2``).
+from x = 2.89 to 293.74 um (``signoff_5``).
 
 The block's drop was measured with ideal supplies at points on every M9 strap, 40 um apart
 (y = 20.98 + 40 k um), so the chip's grid must meet each strap at least that often. The static drop
@@ -108,17 +114,17 @@ not part of the block's share.
 ===========================  =====  ===============  =============
 Figure                       Limit  Measured         Run
 ===========================  =====  ===============  =============
-tile, worse rail             1%     0.20% (1.39 mV)  ``release_1_2``
-top, VDD                     2%     1.59% (11.1 mV)  ``release_1_2``
-top, VSS                     2%     1.50% (10.5 mV)  ``release_1_2``
-power in the workload at TT  n/a    224.9 mW         ``release_1_2``
+tile, worse rail             1%     0.20% (1.39 mV)  ``signoff_5``
+top, VDD                     2%     1.58% (11.1 mV)  ``signoff_5``
+top, VSS                     2%     1.49% (10.5 mV)  ``signoff_5``
+power in the workload at TT  n/a    223.8 mW         ``signoff_5``
 ===========================  =====  ===============  =============
 
 Both rails of the top peak at the weight memories at the east end of the macro rows, VDD at
 ``u_weights.g_bank[17]`` in the lower row and VSS at ``u_weights.g_bank[8]`` in the upper row. The
 tile's figure holds for its recovery as well. The top's figures come from the sign-off of its
 recovery, with each tile counted at the 6.12 mW of its own recovered run; the closed top read the
-same drop and 225.7 mW.
+same drop and 224.7 mW.
 
 Clock
 -----
@@ -132,22 +138,22 @@ registers against its own.
 ===============================================  ==============  ==============  ==============  =============
 Figure (ps)                                      SS              TT              FF              Run
 ===============================================  ==============  ==============  ==============  =============
-``min_clock_tree_path`` over the clk slew range  250.2 to 317.2  193.6 to 248.9  161.2 to 207.3  ``release_1_2``
-``max_clock_tree_path`` over the clk slew range  352.5 to 424.6  266.9 to 327.4  219.3 to 269.1  ``release_1_2``
-mean arrival at the top's registers              301.3           226.0           183.0           ``release_1_2``
-same, behind a ``BUFx4_ASAP7_75t_R`` driver      340.1           249.2           198.7           ``release_1_2``
-flat insertion, earliest to latest register      271.3 to 408.0  n/a             165.0 to 243.5  ``release_1_2``
-flat skew across the block                       93.4            n/a             52.7            ``release_1_2``
-minimum period in the model                      887.7           688.6           585.4           ``release_1_2``
+``min_clock_tree_path`` over the clk slew range  317.6 to 396.9  244.4 to 307.6  203.0 to 254.2  ``signoff_5``
+``max_clock_tree_path`` over the clk slew range  397.7 to 480.9  300.7 to 369.5  246.6 to 303.2  ``signoff_5``
+mean arrival at the top's registers              358.1           269.4           218.9           ``signoff_5``
+same, behind a ``BUFx4_ASAP7_75t_R`` driver      380.6           283.4           228.9           ``signoff_5``
+flat insertion, earliest to latest register      321.8 to 440.6  n/a             200.8 to 268.1  ``signoff_5``
+flat skew across the block                       69.8            n/a             38.1            ``signoff_5``
+minimum period in the model                      887.8           702.6           601.4           ``signoff_5``
 ===============================================  ==============  ==============  ==============  =============
 
 The limits are 640 ps of insertion and 120 ps of skew across the block. The clk slew range of the
-arcs runs from 0 ps to the pin's maximum transition, 300.1 ps at SS, 299.9 ps at TT and 299.5 ps at
+arcs runs from 0 ps to the pin's maximum transition, 314.0 ps at SS, 313.9 ps at TT and 313.6 ps at
 FF. The flat figures come from the clock report on the recovered netlists of both levels at SS and
 FF, with ``clk`` driven by ``BUFx4_ASAP7_75t_R``, whereas the models and the first arrival row take
 ``clk`` from an ideal source. The arrival behind the driver is the sign-off's figure for the closed
-top, whose clock tree the recovery keeps. The ``clk`` pin presents 13.3 fF at SS, 13.4 fF at TT and
-13.5 fF at FF in the models (``release_1_2``). In shift mode the clock runs at 5 ns.
+top, whose clock tree the recovery keeps. The ``clk`` pin presents 6.50 fF at SS, 6.59 fF at TT and
+6.73 fF at FF in the models (``signoff_5``). In shift mode the clock runs at 5 ns.
 
 Port budgets
 ------------
@@ -180,9 +186,9 @@ routed block at SS and FF together, so that they read without the helper: ``make
 each copy in one session and reads it alone in a second, which fails unless it gives the same
 setup and hold slack at SS and FF as the project's constraints. A flow that reads the timing models
 alone can count each budget from the clock edge instead and add the mean arrival of the corner
-(table above). In ``release_1_2`` both copies count from the clock pin of
-``u_weights.g_bank[11].bank_we$_DFF_P_``, and in functional mode they read the project's slacks,
-+5.10 ps of setup and +36.09 ps of hold at SS and +245.63 ps and +13.05 ps at FF.
+(table above). In ``signoff_5`` both copies count from the clock pin of
+``u_egress.beats_left[2]$_DFFE_PP_``, and in functional mode they read the project's slacks,
++5.01 ps of setup and +38.36 ps of hold at SS and +200.00 ps and +11.12 ps at FF.
 
 Tile port budgets
 -----------------
@@ -200,29 +206,29 @@ Timing budgets.
 The top is laid out against the budgets and ``make tile-budgets`` checks every tile pin of the
 routed top against them, in both modes at SS and at FF, on the closed and on the recovered top. The
 table gives the top's worst share over the eight tiles on the recovered top, whose netlist the
-hand-off holds (run ``release_1_2``): at SS in functional mode the latest arrival at an input or the
+hand-off holds (run ``signoff_5``): at SS in functional mode the latest arrival at an input or the
 longest path from an output, and at FF the earliest of either mode.
 
 =================  =========  ==========  =========  ========  ============  =========  ========
 Tile port          Direction  Budget      Top at SS  Headroom  Least budget  Top at FF  Headroom
 =================  =========  ==========  =========  ========  ============  =========  ========
-``feed_weight``    in         515 ps      420.4 ps   94.6 ps   0             36.2 ps    36.2 ps
-``feed_delta``     in         375 ps      300.1 ps   74.9 ps   0             35.4 ps    35.4 ps
-``feed_valid``     in         357.12 ps   261.5 ps   95.6 ps   0             41.2 ps    41.2 ps
-``feed_op``        in         357.12 ps   265.2 ps   91.9 ps   0             38.5 ps    38.5 ps
-``feed_slot``      in         370 ps      282.3 ps   87.7 ps   0             38.9 ps    38.9 ps
-``rst_n``          in         357.12 ps   251.1 ps   106.0 ps  0             51.7 ps    51.7 ps
-``scan_en``        in         445 ps      352.6 ps   92.4 ps   0             57.7 ps    57.7 ps
-``scan_in``        in         357.12 ps   266.9 ps   90.2 ps   -10 ps        14.9 ps    24.9 ps
-``drain_valid``    out        405 ps      313.4 ps   91.6 ps   0             50.1 ps    50.1 ps
-``drain_data``     out        490 ps      447.6 ps   42.4 ps   -25 ps        -1.5 ps    23.5 ps
-``scan_out``       out        357.12 ps   250.1 ps   107.0 ps  -5 ps         22.0 ps    27.0 ps
+``feed_weight``    in         515 ps      419.4 ps   95.6 ps   0             35.9 ps    35.9 ps
+``feed_delta``     in         375 ps      266.8 ps   108.2 ps  0             35.7 ps    35.7 ps
+``feed_valid``     in         357.12 ps   247.1 ps   110.0 ps  0             39.6 ps    39.6 ps
+``feed_op``        in         357.12 ps   223.7 ps   133.4 ps  0             42.6 ps    42.6 ps
+``feed_slot``      in         370 ps      238.8 ps   131.2 ps  0             38.8 ps    38.8 ps
+``rst_n``          in         357.12 ps   242.6 ps   114.5 ps  0             47.1 ps    47.1 ps
+``scan_en``        in         445 ps      344.8 ps   100.2 ps  0             68.4 ps    68.4 ps
+``scan_in``        in         357.12 ps   269.3 ps   87.8 ps   -10 ps        24.0 ps    34.0 ps
+``drain_valid``    out        405 ps      322.0 ps   83.0 ps   0             40.8 ps    40.8 ps
+``drain_data``     out        490 ps      403.8 ps   86.2 ps   -25 ps        1.5 ps     26.5 ps
+``scan_out``       out        357.12 ps   248.6 ps   108.5 ps  -5 ps         25.9 ps    30.9 ps
 =================  =========  ==========  =========  ========  ============  =========  ========
 
 ``drain_valid`` is read from tile 0 alone, and the other tiles' ``drain_valid`` pins are left
 unconnected. In shift mode every tile port has 2 ns, except ``scan_in`` and ``scan_out``, which pass
 straight to the top's scan pins and have 2,225 ps. Across both modes, both corners and both tops the
-least headroom was 42.4 ps at SS and 23.5 ps at FF (``release_1_2``).
+least headroom was 55.7 ps at SS (shift mode) and 26.5 ps at FF (``signoff_5``).
 
 Reset
 -----
@@ -241,8 +247,10 @@ Scan
 The block has 104 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 23 are the
 top's own, and tile *t* uses chains 24 + 10 *t* to 33 + 10 *t*. The chains shift on the rising edge
 of ``clk`` while ``scan_en`` is 1, which also enables every clock gate. No chain holds more than 450
-flops. The top's 8,497 flops form 24 chains of at most 355 flops, and each tile's 2,818 form 10 of
-at most 282, so 355 shift cycles load every chain (``release_1_2``). With ``scan_en`` at 0 the scan
+flops. The top's 8,498 flops form 24 chains of at most 355 flops, and each tile's 2,818 form 10 of
+at most 282, so 355 shift cycles load every chain (``signoff_5``). The chains were traced and a
+pattern shifted through each of them in the placed, the routed and the recovered netlist of both
+levels; the recovered ones are the netlists of the hand-off. With ``scan_en`` at 0 the scan
 inputs are ignored and the flops capture their functional data.
 
 Estimates
@@ -254,11 +262,12 @@ the memories is an estimate, and the chip must supply their layout.
 ================================  ===============================================  =============
 Figure                            Basis                                            Run
 ================================  ===============================================  =============
-memory timing in every run        typical view with 10% early and late derate      ``release_1_2``
-power, 224.9 mW                   typical view, with 4 mW added to each of the     ``release_1_2``
-                                  22 memories (207.3 mW in the memories)
-memory leakage, 2,835.8 uW at TT  typical view                                     ``release_1_2``
-memories in ``bdc_top.gds``       empty cells under their own name                 ``release_1_2``
+memory timing in every run        typical view with 10% early and late derate      ``signoff_5``
+power, 223.8 mW                   typical view, with 4 mW added to each of the     ``signoff_5``
+                                  22 memories (207.2 mW in the memories and the
+                                  tiles, 49.0 mW of it in the tiles)
+memory leakage, 2,835.8 uW at TT  typical view                                     ``signoff_5``
+memories in ``bdc_top.gds``       empty cells under their own name                 ``signoff_5``
 ================================  ===============================================  =============
 
 Runs
@@ -275,4 +284,7 @@ Run              Commit    What it is
                            of both levels and of their recovery, and ``make handoff`` from the
                            recovery databases; then ``signoff run --release`` on all four
                            configurations
+``signoff_5``    fae631a   ``make signoff`` from a clean clone, as above, with the mended
+                           front end and the chain checks of the routed and recovered
+                           netlists; no ``signoff run --release``
 ===============  ========  ==================================================================

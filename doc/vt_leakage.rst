@@ -2,8 +2,8 @@ Threshold mix and leakage
 =========================
 
 Synthesis and the layout repairs reach for LVT and SLVT cells wherever a path is short of time, and
-they never give a faster cell back. On the closed levels the LVT and SLVT cells are a tenth to two
-fifths of the standard cells but carry 85 to 95% of their leakage. A leakage recovery stage
+they never give a faster cell back. On the closed levels the LVT and SLVT cells are about a tenth to
+two fifths of the standard cells but carry 83 to 94% of their leakage (``signoff_5``). A leakage recovery stage
 (the ECO) therefore follows each closed routed database, the tile first and then the top, and moves
 every cell that has the slack to the highest threshold that timing allows. The frozen RTL, the
 closed databases and their scripts are not changed, so the closed levels are still rebuilt by the
@@ -62,18 +62,19 @@ closed (``eco_held_pins`` in ``flow/eco/bdc_top.tcl``): every pin in the fan-in 
 the fan-out of a tile output, clock pins left out, may lose no setup at all, and the cells on them
 keep their threshold. Without this, the recovery of release 1.1's top, which spent slack that the
 budgets do not see, made ``drain_valid`` due 50 ps sooner and ``scan_en`` 41 ps later, and left 23
-tile pins outside their budgets (run ``tile_budgets_1``). In ``release_1_2`` 16,188 pins were held
-and 473 cells on them kept their threshold, and ``make tile-budgets`` found every tile pin of the
-recovered top within its budget, with the same least headroom as on the closed top (42.4 ps at SS
-and 23.5 ps at FF).
+tile pins outside their budgets (run ``tile_budgets_1``). In ``signoff_5`` 16,383 pins were held
+and 302 cells on them kept their threshold, and ``make tile-budgets`` found every tile pin of the
+recovered top within its budget, with the same least headroom as on the closed top (55.7 ps at SS
+and 26.5 ps at FF).
 
 Figures
 -------
 
-These figures come from run ``release_1_2``: ``make signoff`` from a clean clone at commit 7480347,
+These figures come from run ``signoff_5``: ``make signoff`` from a clean clone at commit fae631a,
 which built the closed levels at the goal outline (302.9 x 202.0 um) and ran the ECO of each on
-them. The port-path figures above come from the earlier layouts of faf8d76, on which the margin
-was derived. The figures of releases 1.0 and 1.1 are in their run records.
+them. The tile is the same as in release 1.2; the top was laid out again for the mended front end.
+The port-path figures above come from the earlier layouts of faf8d76, on which the margin was
+derived. The figures of releases 1.0, 1.1 and 1.2 are in their run records.
 
 Cells by threshold
 ~~~~~~~~~~~~~~~~~~
@@ -105,24 +106,25 @@ the tile, 1,644 in the top) exist in RVT alone and are left out, and so are the 
      - 464 (2.8%)
    * - ``bdc_top``
      - closed
-     - 42,455
-     - 37,897 (89.3%)
-     - 4,105 (9.7%)
-     - 453 (1.1%)
+     - 39,979
+     - 36,187 (90.5%)
+     - 3,184 (8.0%)
+     - 608 (1.5%)
    * - ``bdc_top``
      - ECO
-     - 42,455
-     - 40,185 (94.7%)
-     - 2,143 (5.0%)
-     - 127 (0.3%)
+     - 39,979
+     - 38,229 (95.6%)
+     - 1,610 (4.0%)
+     - 140 (0.4%)
 
-Both levels meet the targets of at least 35% RVT and at most 28% SLVT. The tile moved 3,904 cells
+Both levels meet the targets of at least 35% RVT and at most 28% SLVT, and ``make eco-vt-leakage``
+fails a recovered netlist that misses either. The tile moved 3,904 cells
 up (836 SLVT to LVT, 244 SLVT to RVT, 2,824 LVT to RVT), took none back and kept 129 clock cells.
-The top moved 2,497 cells up (209 SLVT to LVT, 117 SLVT to RVT, 2,171 LVT to RVT), kept 1,042
-clock and trunk cells and the 473 cells on the held tile pin paths (above), and took none back. It
+The top moved 2,321 cells up (279 SLVT to LVT, 189 SLVT to RVT, 1,853 LVT to RVT), kept 765
+clock and trunk cells and the 302 cells on the held tile pin paths (above), and took none back. It
 lowered none, since every port path of the closed top already kept the 15 ps (its setup was
-+15.4 ps at SS in the ECO's timing). At release 1.1 the top had moved 3,377 cells and the tile
-4,141.
++53.1 ps at SS in the ECO's timing). At release 1.2 the top had moved 2,497 cells, and at release
+1.1 the top 3,377 and the tile 4,141.
 
 Leakage at TT
 ~~~~~~~~~~~~~
@@ -153,23 +155,23 @@ views as the power report's total, in uW.
      - 10.72
    * - ``bdc_top``
      - closed
-     - 5.022
-     - 9.171
-     - 13.461
-     - 27.66
+     - 4.826
+     - 6.491
+     - 17.217
+     - 28.53
    * - ``bdc_top``
      - ECO
-     - 5.341
-     - 6.505
-     - 9.281
-     - 21.13
+     - 5.095
+     - 4.479
+     - 11.226
+     - 20.80
 
 The top's figures are its own cells. Each tile copy adds its own 10.72 uW, so the block's cells
-leak 106.9 uW after the ECO against 213.3 uW before. The LVT and SLVT cells that remain still cost
-9.14 of the tile's 10.72 uW and 15.79 of the top's 21.13 uW. Of the top's 127 SLVT cells, 101 are
+leak 106.6 uW after the ECO against 214.1 uW before. The LVT and SLVT cells that remain still cost
+9.14 of the tile's 10.72 uW and 15.71 of the top's 20.80 uW. Of the top's 140 SLVT cells, 122 are
 clock gates, which keep their threshold with the rest of the clock tree.
 
-The 22 memories leak 2,835.80 uW at TT, about eighty times the closed top's own cells, and the
+The 22 memories leak 2,835.80 uW at TT, about a hundred times the closed top's own cells, and the
 ECO does not change them. That figure rests on the typical-only model of ``fakeram_256x64``, which
 is the same at every corner, so it is kept apart from the cells' figures and carries no corner's
 spread.
@@ -178,7 +180,7 @@ Timing
 ~~~~~~
 
 Worst slack from the sign-off runs, in ps. Both modes read the same hold at every corner, and
-shift-mode setup has over 2.4 ns at every corner.
+shift-mode setup has over 2.3 ns at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -209,20 +211,20 @@ shift-mode setup has over 2.4 ns at every corner.
      - +9.3
    * - ``bdc_top``
      - closed
-     - +30.4
-     - +34.5
-     - +194.3
-     - +19.9
-     - +263.8
-     - +11.7
+     - +65.9
+     - +26.6
+     - +172.6
+     - +15.0
+     - +221.5
+     - +10.5
    * - ``bdc_top``
      - ECO
-     - +11.5
-     - +35.9
-     - +171.6
-     - +19.9
-     - +249.0
-     - +11.7
+     - +13.1
+     - +38.1
+     - +134.5
+     - +21.7
+     - +199.8
+     - +11.1
 
 Flat timing of the top with its eight tiles, in functional mode, in ps:
 
@@ -237,21 +239,21 @@ Flat timing of the top with its eight tiles, in functional mode, in ps:
      - Hold FF
    * - closed
      - closed
-     - +15.4
-     - +27.7
-     - +256.1
+     - +23.7
+     - +26.8
+     - +216.0
      - +9.7
    * - ECO
      - ECO
      - +0.6
      - +29.3
-     - +238.8
+     - +193.8
      - +9.7
 
 With both ECO levels the worst flat setup path (+0.6 ps) lies inside a tile, from ``read_select[0]``
-of lane 0 in ``u_tile_5`` to ``s1_small[0]`` of its adder; with the closed pair (+15.4 ps) it is the
-top's, from the weight write register ``u_weights.g_column[0].wdata[26]`` to the memory
-``u_weights.g_bank[2]``. Each level's ECO spends its setup down to 5 ps against its own views, and
+of lane 0 in ``u_tile_4`` to ``s1_small[0]`` of its adder; with the closed pair (+23.7 ps) it lies
+inside a tile too, from ``product_exponent[2]`` of lane 2 in ``u_tile_6`` to ``s1_small[0]`` of its
+adder. Each level's ECO spends its setup down to 5 ps against its own views, and
 the flat timing of a tile inside the top reads a few ps worse than the tile alone, so the two ECOs
 together leave +0.6 ps. Hold at FF is +9.7 ps in both.
 
@@ -266,7 +268,7 @@ Sources
    * - cells and leakage by threshold
      - ``make eco-vt-leakage LEVEL=bdc_tile`` and ``LEVEL=bdc_top`` (``scripts/vt_leakage.tcl``)
    * - sign-off slack, closed and ECO
-     - run ``release_1_2``: the four sign-off runs of ``make signoff`` at commit 7480347
+     - run ``signoff_5``: the four sign-off runs of ``make signoff`` at commit fae631a
    * - flat timing and clock report
      - ``make flat-timing`` and ``make clock-report`` with ``TOP_DIR`` and ``TILE_DIR`` set to
        each pair of folders
@@ -299,7 +301,7 @@ the wires before the constraints, so that the port budgets count from the regist
 picks. Before f77a161 it read them after, picked a late register (452.8 ps against a mean of
 405.8 ps at SS) and read the top's ECO at -4.4 ps at an input port, and that miss did not fail the
 target, because a later row's status overwrote it. With the fix the top's ECO read +5.0 ps at SS
-(``release_1_0``), +5.0 ps again at the goal outline (``release_1_1``) and +5.1 ps in
-``release_1_2``, and ``make eco-timing-fault`` shows a miss ahead of passing rows failing it. The top's sign-off reads
+(``release_1_0``), +5.0 ps again at the goal outline (``release_1_1``), +5.1 ps in
+``release_1_2`` and +5.0 ps in ``signoff_5``, and ``make eco-timing-fault`` shows a miss ahead of passing rows failing it. The top's sign-off reads
 the tile's verdict from ``build/signoff/bdc_tile_eco/report.json`` (``tile_report`` under
 ``[vars]``).
